@@ -1,0 +1,507 @@
+Nozzle health sensor interface
+==============================
+
+The nozzle health sensor takes the residual-vibration records of a 1,024-nozzle
+piezo head from the digitizer port, correlates each record against 64
+damped-resonance templates, reports the best template, and classifies the
+nozzle against its own baseline. This page specifies what you see at the ports
+and registers, closely enough to build a testbench from it. The floorplan,
+clocking and budgets are in the implementation plan.
+
+Clocks and cycles
+-----------------
+
+The core runs on ``clk_core`` (128 MHz, 7.8125 ns). The register port runs on
+``clk_reg`` (25 MHz, 40 ns), which is asynchronous to ``clk_core``. Every port
+is sampled and driven at the rising edge of its own clock. In this page a
+*cycle* is one ``clk_core`` period, and an event *at edge E* means that the
+signal is sampled at rising edge E, or that a register output changes just
+after rising edge E. Both clocks must run while either reset is asserted.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 5 6 8 67
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - Core clock
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - Core reset, asserted low
+   * - ``clk_reg``
+     - in
+     - 1
+     -
+     - Register clock
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - async
+     - Register reset, asserted low
+   * - ``dig_valid``
+     - in
+     - 1
+     - core
+     - Beat offered
+   * - ``dig_ready``
+     - out
+     - 1
+     - core
+     - Beat taken at an edge where both are high
+   * - ``dig_first``
+     - in
+     - 1
+     - core
+     - First beat of a record set
+   * - ``dig_sample``
+     - in
+     - 48
+     - core
+     - Channel c sample, signed 12 bits, in bits 12c+11 to 12c
+   * - ``dig_nozzle``
+     - in
+     - 40
+     - core
+     - Channel c nozzle number in bits 10c+9 to 10c, read with ``dig_first``
+   * - ``res_valid``
+     - out
+     - 1
+     - core
+     - Result offered
+   * - ``res_ready``
+     - in
+     - 1
+     - core
+     - Result taken at an edge where both are high
+   * - ``res_nozzle``
+     - out
+     - 10
+     - core
+     - Nozzle number
+   * - ``res_class``
+     - out
+     - 2
+     - core
+     - 0 healthy, 1 bubble, 2 clog, 3 dry
+   * - ``res_frequency``
+     - out
+     - 4
+     - core
+     - Frequency bin of the best template
+   * - ``res_decay``
+     - out
+     - 2
+     - core
+     - Decay bin of the best template
+   * - ``res_score``
+     - out
+     - 16
+     - core
+     - Reported score
+   * - ``reg_req``
+     - in
+     - 1
+     - reg
+     - Request, held until ``reg_ack`` rises
+   * - ``reg_write``
+     - in
+     - 1
+     - reg
+     - Write when high, read when low
+   * - ``reg_addr``
+     - in
+     - 16
+     - reg
+     - Word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - reg
+     - Write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - reg
+     - Acknowledge, held until ``reg_req`` falls
+   * - ``reg_rdata``
+     - out
+     - 32
+     - reg
+     - Read data, valid while ``reg_ack`` is high
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - Test mode; 0 in normal operation
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - Shift enable; 0 in normal operation
+   * - ``scan_in``
+     - in
+     - 8
+     - both
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - both
+     - Scan chain outputs; low in the RTL, driven once the chains are stitched
+
+Every output comes straight from a register. ``dig_valid`` and ``res_ready``
+act in the cycle in which they are sampled, so no beat is lost and no result
+is sent twice.
+
+Normal operation
+----------------
+
+Record sets
+~~~~~~~~~~~
+
+A record set is 256 beats of the digitizer port. Beat k carries sample k of
+each of the four channels, so a set holds one 256-sample record of each
+channel. Beat 0 is marked by ``dig_first`` and carries the four nozzle numbers.
+``dig_nozzle`` is ignored on every other beat.
+
+The block holds two record banks. A beat with ``dig_first`` high opens a set in
+a free bank, and beats 1 to 255 fill it. After beat 255 the bank is full and
+waits for the sequencer. ``dig_ready`` is high while a set is open or a bank is
+free, and low otherwise. It is registered, and it already allows for a beat
+taken at the same edge, so it falls at the edge that takes the last beat that
+fits.
+
+The sequencer runs a full set's four records in channel order, 256 cycles
+each, back to back. When the sequencer is idle, it issues the read of tap 0 of
+the set's channel 0 record exactly 2 edges after the edge that took beat 255
+(``T_START = 2``). When it is busy, the next set starts at the edge after the
+previous set's last tap. Record c of a set then reads tap t at edge
+S + 256c + t, where S is the set's start edge. Two events add one cycle each
+before a record's tap 0: a template write taking the slot (see Template
+writes), and waiting for a result queue entry (see Result port). The bank is
+free again once its last tap has been read.
+
+With the port saturated the block delivers one record per 256 cycles, and the
+digitizer port is back-pressured for the rest of each 1,024-cycle set.
+
+Correlation and peak
+~~~~~~~~~~~~~~~~~~~~
+
+Template i (0 to 63) has 256 signed 8-bit taps h_i[t]. The score of a record
+x[t] (signed 12 bits) is the exact sum
+
+    score_i = sum over t of x[t] * h_i[t]
+
+which always fits in 28 signed bits. The winner is the template with the
+largest score, compared as signed numbers, the lowest index winning ties. It
+gives
+
+* ``res_frequency`` = i / 4 and ``res_decay`` = i % 4,
+* ``res_score`` = bits 27 to 12 of the winning score when it is zero or more,
+  else 0. The largest possible value is 16,384.
+
+Classification
+~~~~~~~~~~~~~~
+
+Each nozzle has a 64-bit baseline word with running means and mean absolute
+deviations (MAD) of the frequency bin, the decay bin and the reported score.
+Let f, d and s be the record's ``res_frequency``, ``res_decay`` and
+``res_score``, and F = 128 f and D = 128 d the bins in the baseline's fixed
+point. The class is the first match in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Class
+     - Condition
+   * - dry (3)
+     - s < SCORE_FLOOR
+   * - bubble (1)
+     - F - f_mean > K_F * f_mad
+   * - clog (2)
+     - D - d_mean > K_D * d_mad, or s_mean - s > K_S * s_mad
+   * - healthy (0)
+     - otherwise
+
+All comparisons are exact on signed integers. The thresholds are read in the
+cycle in which the classifier decides, so a register write applies from the
+next decision.
+
+Baseline word
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 16 54
+
+   * - Field
+     - Bits
+     - Range
+     - Format
+   * - ``f_mean``
+     - 10:0
+     - 0 to 2,047
+     - frequency bin, 4 integer and 7 fraction bits
+   * - ``f_mad``
+     - 20:11
+     - 0 to 1,023
+     - frequency MAD, 3 integer and 7 fraction bits
+   * - ``d_mean``
+     - 29:21
+     - 0 to 511
+     - decay bin, 2 integer and 7 fraction bits
+   * - ``d_mad``
+     - 37:30
+     - 0 to 255
+     - decay MAD, 1 integer and 7 fraction bits
+   * - ``s_mean``
+     - 51:38
+     - 0 to 16,383
+     - score, in ``res_score`` units
+   * - ``s_mad``
+     - 63:52
+     - 0 to 4,095
+     - score MAD, in ``res_score`` units
+
+Only a healthy record updates the word. With v the record's value in the
+field's units (F, D or s), m the stored mean, a the stored MAD and k the
+shift of that quantity (1 to 7), the new fields are
+
+    m' = clamp(m + round(v - m, k))
+
+    a' = clamp(a + round(abs(v - m) - a, k))
+
+where round(x, k) = floor((x + 2^(k-1)) / 2^k), which is an arithmetic right
+shift by k after adding half of the last kept unit, and clamp limits a field to
+its range. Both use the old mean. The frequency fields use ``SHIFT_F``, the
+decay fields ``SHIFT_D`` and the score fields ``SHIFT_S``. Nozzle n keeps its
+word in word n / 2 of baseline bank n % 2.
+
+The classifier reads the baseline word of a record while the record runs, at
+its tap 128, and writes it back after its decision. That read always follows
+the previous record's write-back, so two records of one nozzle in a row see
+each other's update.
+
+Result port
+~~~~~~~~~~~
+
+Results leave in record order. ``res_valid`` and the result fields change only
+at an edge where ``res_valid`` is low or ``res_ready`` is high. With
+``res_ready`` high and the queue empty, ``res_valid`` rises a fixed number of
+edges after the edge that read the record's tap 255. That number is the
+latency, and it is at most 74 (the goal ``bench_latency_cycles``).
+
+The block holds at most four results, the one offered on the port included.
+The sequencer starts a record only when it can reserve room for its result.
+While ``res_ready`` stays low, four results are held, the sequencer stops at a
+record boundary, and ``dig_ready`` falls once the free bank is full. No result
+is lost.
+
+Register port
+-------------
+
+Handshake
+~~~~~~~~~
+
+An access is a four-phase handshake on ``clk_reg``. You set ``reg_write``,
+``reg_addr`` and ``reg_wdata`` and raise ``reg_req``, and hold all four until
+``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high. You then
+drop ``reg_req``, and ``reg_ack`` falls after the core has seen the request
+fall. Raise the next request only after ``reg_ack`` is low. Every access is
+acknowledged, including those to unused addresses.
+
+An access to a control register is acknowledged within 16 ``clk_reg`` cycles.
+A template write waits for a write slot of at most 260 cycles, and a baseline
+access for a free baseline cycle of at most 300 cycles, before that.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 8 60
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x0000
+     - ``SHIFT``
+     - RW
+     - ``SHIFT_F`` in bits 2:0, ``SHIFT_D`` in 6:4, ``SHIFT_S`` in 10:8; reset 0x444
+   * - 0x0001
+     - ``MULTIPLE``
+     - RW
+     - ``K_F`` in bits 3:0, ``K_D`` in 7:4, ``K_S`` in 11:8; reset 0x333
+   * - 0x0002
+     - ``SCORE_FLOOR``
+     - RW
+     - bits 15:0, compared with ``res_score``; reset 0
+   * - 0x0003
+     - ``DISCARDS``
+     - RW
+     - bits 15:0, discarded beats and sets, saturating at 0xFFFF; any write clears it; reset 0
+   * - 0x1000 + 256g + t
+     - ``TEMPLATE``
+     - W
+     - tap t of templates 4g to 4g+3 (g = 0 to 15), template 4g+j in bits 8j+7 to 8j
+   * - 0x2000 + 2n
+     - ``BASELINE_LO``
+     - RW
+     - bits 31:0 of nozzle n's baseline word (n = 0 to 1,023)
+   * - 0x2000 + 2n + 1
+     - ``BASELINE_HI``
+     - RW
+     - bits 63:32 of nozzle n's baseline word
+
+Unlisted bits read as 0. A shift or multiple field written as 0 is stored as 1.
+Reads of ``TEMPLATE`` and of unlisted addresses return 0, and writes to
+unlisted addresses are acknowledged and ignored.
+
+Template writes
+~~~~~~~~~~~~~~~
+
+A template write stores its four taps through the coefficient memories' bit
+mask, in a cycle in which they are not read. Every cycle in which the
+sequencer is idle or stopped is such a slot. While records run, the sequencer
+delays the next record's tap 0 by one cycle and writes then, so every record
+sees one template set. ``reg_ack`` rises only after the write.
+
+Baseline access
+~~~~~~~~~~~~~~~
+
+A baseline word is moved whole. Reading ``BASELINE_LO`` reads the memory word
+and latches all 64 bits. Reading ``BASELINE_HI`` returns bits 63:32 of the
+latched word, whichever nozzle it belongs to, with no memory access. Writing
+``BASELINE_HI`` stages bits 63:32. Writing ``BASELINE_LO`` writes the staged
+half and the new low half to the word in one memory cycle. Read the low half
+first and write the high half first. The staged half and the latched word have
+no reset, so they keep their values through either reset.
+
+The classifier's read and write-back of one word are atomic. A register access
+to a baseline bank waits while the classifier holds a word, from its read at
+tap 128 until its decision, and otherwise takes the next cycle. A register
+write that lands before the classifier's read is seen by that record. One that
+waits behind the classifier lands after the write-back and replaces it. A read
+returns the word as it stands at its memory cycle, so a low half read while
+records of that nozzle run is either the word before an update or after it,
+never a mix.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - Template write while records run
+     - Written in the cycle before the next record's tap 0, which starts one
+       cycle late. The running record uses the old taps throughout.
+   * - Template write while the queue is full
+     - Written at once, since the sequencer is stopped.
+   * - Register baseline access against the classifier
+     - Ordered by memory cycle as in Baseline access.
+   * - ``BASELINE_LO`` read, then an update, then ``BASELINE_HI`` read
+     - Both halves come from the latched word, before the update.
+   * - ``BASELINE_HI`` write, then ``BASELINE_LO`` write
+     - The word takes both halves in one memory cycle.
+   * - Result queue full
+     - The sequencer stops at a record boundary and the ingest back-pressures.
+   * - ``dig_first`` before beat 255 of an open set
+     - The open set is discarded, ``DISCARDS`` counts one, and the beat opens
+       a new set in the same bank.
+   * - Beat with ``dig_first`` low and no open set
+     - The beat is discarded and ``DISCARDS`` counts one.
+   * - Thresholds changed while records run
+     - Used from the next decision.
+
+Resets
+------
+
+Each reset is asserted low and may be applied at any time, with both clocks
+running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_core_n``
+     - 16 ``clk_core`` and 4 ``clk_reg`` cycles
+     - Sampled by ``clk_core``: the core enters reset at the second edge at
+       which ``rst_core_n`` is seen low, and leaves it at the second edge at
+       which it is seen high. The banks, the sequencer, the pipeline and the
+       queue are emptied, and the control registers and ``DISCARDS`` return to
+       their reset values. ``dig_ready`` and ``res_valid`` are low in reset.
+       Memory contents (templates and baselines) are kept. A memory write
+       issued before the core entered reset is complete, and none is issued
+       after, because the memories' pins change only at clock edges.
+   * - ``rst_reg_n``
+     - 4 ``clk_reg`` cycles
+     - Asserts at once and releases at the second ``clk_reg`` edge at which it
+       is seen high. ``reg_ack`` falls, and the register side forgets the
+       request. The core's state is left alone. An access that the core has
+       already taken is completed in the core with its own address and data,
+       and a new request waits until that access has finished.
+
+While the core is in reset, the register side keeps a pending request
+raised, ignores the core's done signal and withholds ``reg_ack``. The core
+then performs the access after its reset ends, and only then is it
+acknowledged. An access whose completion reached the register side before the
+core's reset did completes normally, and its ``reg_ack`` rises. A write to a
+control register acknowledged before or during a core reset may therefore
+have been undone by that reset. A write acknowledged after the reset has ended
+is in place.
+
+When both resets are applied together, each has its own effect: the core is
+emptied, and the register side is idle with no request pending once both have
+ended.
+
+The core's reset state reaches the register side through a two-flop
+synchronizer. The minimum lengths above let the register side always see a
+core reset, and let every handshake level settle to its reset value before
+the other side leaves reset.
+
+Latency and throughput figures
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Definition
+   * - ``record_cycles``
+     - Cycles per record in steady state with the digitizer port saturated
+       and ``res_ready`` high; 256 with no template writes
+   * - ``latency_cycles``
+     - Edges from the read of a record's tap 255 to the rise of its
+       ``res_valid``, with ``res_ready`` high; at most 74
+
+The read of tap 255 of record c of a set is at edge S + 256c + 255, with S as
+in Record sets. A testbench finds S of a set that starts from idle as the edge
+that took its beat 255 plus ``T_START``.
+
+Product rate
+------------
+
+The product runs four channels at 12 MS/s, which is one beat every 128 / 12
+cycles, 37.5% of the saturated record rate. A testbench models it by offering
+3 beats in every 32 cycles.
