@@ -290,6 +290,16 @@ its range. Both use the old mean. The frequency fields use ``SHIFT_F``, the
 decay fields ``SHIFT_D`` and the score fields ``SHIFT_S``. Nozzle n keeps its
 word in word n / 2 of baseline bank n % 2.
 
+Note that round(x, k) is zero for x from -2^(k-1) to 2^(k-1) - 1, so a mean
+follows a slow drift to within 2^(k-1) of the values, and a deviation seeded
+below 2^(k-1) grows only once abs(v - m) exceeds it by that much. Seed each
+MAD at or above 2^(k-1) / K of its quantity, or healthy records near the mean
+can read as bubble or clog and stop the updates. A record whose winning score
+is negative reports 0, and it is dry only when ``SCORE_FLOOR`` is above 0. The
+decision table assumes that software loads the templates so that the
+frequency and decay bins rise with frequency and with damping. A field
+written as 0 reads back as 1.
+
 The classifier reads the baseline word of a record while the record runs, at
 its tap 128, and writes it back after its decision. That read always follows
 the previous record's write-back, so two records of one nozzle in a row see
