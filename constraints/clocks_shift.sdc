@@ -1,0 +1,18 @@
+# Shift clocks
+
+# The tester drives both clock ports from one source during shift, so the two clocks are timed together.
+set core_period 40.0
+set reg_period 40.0
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_reg -period $reg_period [get_ports clk_reg]
+
+set_clock_uncertainty -setup 0.235 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+set_clock_uncertainty -setup 1.0 [get_clocks clk_reg]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_reg]
+
+# Propagate once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
