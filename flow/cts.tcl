@@ -1,0 +1,172 @@
+# Clock tree
+
+source flow/settings.tcl
+set design_input $build_dir/placed.odb
+set timing_scenes 1
+source flow/setup.tcl
+source flow/clock_report.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+estimate_parasitics -placement
+
+# Find the spine between the memories west and east of the core's middle
+set core [$block getCoreArea]
+set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set spine_left [$core xMin]
+set spine_right [$core xMax]
+set memories {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend memories $box
+    if {([$box xMin] + [$box xMax]) / 2 < $core_middle} {
+        set spine_left [expr {max($spine_left, [$box xMax])}]
+    } else {
+        set spine_right [expr {min($spine_right, [$box xMin])}]
+    }
+}
+set spine_x [expr {($spine_left + $spine_right) / 2.0 / $dbu}]
+puts [format "cts: spine from %.2f to %.2f um" [expr {$spine_left / double($dbu)}] [expr {$spine_right / double($dbu)}]]
+
+# Put a tap in every band of rows between the memories that line the spine's west side
+# The back gap between paired memories is too low for a band of its own and gets no tap.
+set stack {}
+foreach box $memories {
+    if {[$box xMax] == $spine_left} {
+        lappend stack [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+}
+set stack [lsort -real -index 0 $stack]
+set tap_heights {}
+for {set i 1} {$i < [llength $stack]} {incr i} {
+    set below [lindex $stack [expr {$i - 1}] 1]
+    set above [lindex $stack $i 0]
+    if {$above - $below >= 4 * $macro_halo} {
+        lappend tap_heights [expr {($below + $above) / 2}]
+    }
+}
+puts "cts: taps at [lmap height $tap_heights {format %.1f $height}] um along the spine"
+
+# Lay the trunk from the clock pin down the spine
+set clock_pin [[$block findBTerm clk_core] getBBox]
+set root_y [expr {[$clock_pin yMin] / double($dbu) - 10.0}]
+insert_buffer -net clk_core -buffer_cell $clock_root_cell -location [list $spine_x $root_y] \
+    -buffer_name clock_root -net_name clock_trunk
+set root [get_cells clock_root*]
+set trunk [get_nets -of_objects [get_pins -of_objects $root -filter "direction == output"]]
+
+# Hand each load of the clock to the tap nearest in height
+set groups [dict create]
+foreach pin [get_pins -of_objects $trunk -filter "direction == input"] {
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set nearest 0
+    for {set tap 1} {$tap < [llength $tap_heights]} {incr tap} {
+        if {abs($y - [lindex $tap_heights $tap]) < abs($y - [lindex $tap_heights $nearest])} {
+            set nearest $tap
+        }
+    }
+    dict lappend groups $nearest $pin
+}
+foreach tap [lsort -integer [dict keys $groups]] {
+    set loads [dict get $groups $tap]
+    insert_buffer -load_pins $loads -buffer_cell $clock_tap_cell -location [list $spine_x [lindex $tap_heights $tap]] \
+        -buffer_name clock_tap_$tap -net_name clock_tap_$tap
+    puts "cts: tap $tap drives [llength $loads] clock gates, registers and memories"
+}
+
+# Legalize the trunk and keep it as laid
+detailed_placement
+set trunk_cells [get_cells {clock_root* clock_tap_*}]
+set_dont_touch $trunk_cells
+
+# Build the trees below the taps and for the register clock
+# The leaves drive eight pins at most, as the cells' fanout limit asks of clocks too.
+set skew_options {}
+if {[info procs tree_skew_options] ne ""} {
+    set skew_options [tree_skew_options $clock_skew_limit]
+}
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size {*}$skew_options
+
+# Buffer every gated clock that drives its registers with no tree
+# The tree builder can leave a clock of a few registers without a buffer, which sign-off reads as no tree.
+set mended 0
+foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1"] {
+    set net [get_nets -of_objects [get_pins -of_objects $gate -filter "name == GCLK"]]
+    set registers 0
+    set buffers 0
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        if {[regexp {^sg13g2_(buf|inv)_} [get_property [get_cells -of_objects $load] ref_name]]} {
+            incr buffers
+        } else {
+            incr registers
+        }
+    }
+    if {$buffers > 0 || $registers == 0 || $registers > $small_clock_limit} continue
+    set name clock_small_$mended
+    insert_buffer -net [get_full_name $net] -buffer_cell $small_clock_buffer -buffer_name $name -net_name $name
+    incr mended
+}
+puts "cts: $mended small gated clocks given a buffer"
+
+# Check that scan_en reaches the flops through a buffer tree within the fanout limit
+set widest 0
+set levels 0
+set leaves 0
+set nets [list [get_nets -of_objects [get_ports $scan_enable_port]]]
+while {[llength $nets] > 0} {
+    incr levels
+    set next {}
+    foreach net $nets {
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        set widest [expr {max($widest, [llength $loads])}]
+        foreach load $loads {
+            set cell [get_cells -of_objects $load]
+            if {[regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]]} {
+                lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            } else {
+                incr leaves
+            }
+        }
+    }
+    set nets $next
+}
+puts "cts: scan_en reaches $leaves pins through $levels levels, widest fanout $widest"
+if {$widest > $scan_enable_fanout} {
+    repair_design -case_ports
+}
+
+# Count port budgets from the built tree, then repair setup at the slow corner and hold at the fast one
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+set scenes [lmap scene [sta::scenes] {$scene name}]
+foreach scene $scenes {
+    puts "cts: before repair, [scene_summary $scene]"
+}
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Report the tree and the timing behind it
+estimate_parasitics -placement
+report_clock_tree $build_dir/clock_tree.rpt [lsearch -all -inline $scenes func_*]
+set summary [open $build_dir/cts_summary.rpt w]
+foreach scene $scenes {
+    puts $summary [scene_summary $scene]
+}
+close $summary
+foreach file [list $build_dir/cts_summary.rpt $build_dir/clock_tree.rpt] {
+    set report [open $file]
+    foreach line [split [string trimright [read $report]] \n] {
+        puts "cts: $line"
+    }
+    close $report
+}
+
+global_connect
+write_db $build_dir/cts.odb
+write_def $build_dir/cts.def

@@ -1,0 +1,212 @@
+# Floorplan
+
+source flow/settings.tcl
+set design_input $build_dir/$top.v
+source flow/setup.tcl
+source flow/scan.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width 0.48
+set row_height 3.78
+
+proc snap {value pitch} {
+    expr {ceil($value / $pitch - 1e-9) * $pitch}
+}
+
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
+
+proc size_of {master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+# Measure cells by unit, with scan flops in place of plain ones
+set cell_area 0.0
+set scan_growth 0.0
+set unit_area [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[dict exists $scan_twins [$master getName]]} {
+        set twin [$db findMaster [dict get $scan_twins [$master getName]]]
+        set scan_growth [expr {$scan_growth + [$twin getWidth] * [$twin getHeight] / double($dbu * $dbu) - $area}]
+    }
+    set unit [lindex [split [string map {\\ ""} [$inst getName]] /] 0]
+    if {![dict exists $unit_area $unit]} {
+        dict set unit_area $unit 0.0
+    }
+    dict set unit_area $unit [expr {[dict get $unit_area $unit] + $area}]
+}
+
+# Find the memories by master
+set coefficient_macros [instances_of RM_IHPSG13_1P_256x64_c2_bm_bist]
+set record_macros [instances_of RM_IHPSG13_1P_256x48_c2_bm_bist]
+set baseline_macros [instances_of RM_IHPSG13_1P_512x64_c2_bm_bist]
+lassign [size_of RM_IHPSG13_1P_256x64_c2_bm_bist] coefficient_width coefficient_height
+lassign [size_of RM_IHPSG13_1P_256x48_c2_bm_bist] record_width record_height
+lassign [size_of RM_IHPSG13_1P_512x64_c2_bm_bist] baseline_width baseline_height
+puts "floorplan: [llength $coefficient_macros] coefficient, [llength $record_macros] record and [llength $baseline_macros] baseline memories"
+if {[llength $coefficient_macros] != 8 || [llength $record_macros] != 2 || [llength $baseline_macros] != 2} {
+    error "floorplan: the netlist does not hold the twelve memories of the plan"
+}
+
+# Derive the core area
+set macro_area 0.0
+set halo_area 0.0
+foreach inst [concat $coefficient_macros $record_macros $baseline_macros] {
+    set master [$inst getMaster]
+    set width [expr {[$master getWidth] / double($dbu)}]
+    set height [expr {[$master getHeight] / double($dbu)}]
+    set macro_area [expr {$macro_area + $width * $height}]
+    set halo_area [expr {$halo_area + ($width + 2 * $macro_halo) * ($height + 2 * $macro_halo) - $width * $height}]
+}
+set placed_area [expr {($cell_area + $scan_growth) * $layout_growth}]
+set free_area [expr {$placed_area / $target_utilization}]
+set keepout_area [expr {$keepout_size * $keepout_size}]
+set core_area [expr {$free_area + $macro_area + $halo_area + $keepout_area}]
+
+# Fit the columns, the spine and the strips across
+# The memory columns set the least width. Where that is wider than the aspect ratio asks, the height follows
+# from the area, so that the free area stays as the utilization target gives it.
+set least_west_strip [expr {$record_width + 2 * $macro_halo}]
+set least_east_strip 100.0
+set least_width [expr {$least_west_strip + 2 * $coefficient_width + 2 * $macro_halo + $spine_width + $least_east_strip}]
+set core_width [snap [expr {max(sqrt($core_area * $aspect_ratio), $least_width)}] $site_width]
+set side_strips [expr {$core_width - 2 * $coefficient_width - 2 * $macro_halo - $spine_width}]
+set west_strip [snap [expr {max($least_west_strip, $side_strips / 2)}] $site_width]
+set east_strip [expr {$side_strips - $west_strip}]
+
+# Stack the memories and bands up the columns
+set class_units {u_classifier u_peak_merge u_result_queue}
+set class_area 0.0
+foreach unit $class_units {
+    if {[dict exists $unit_area $unit]} {
+        set class_area [expr {$class_area + [dict get $unit_area $unit] * $layout_growth}]
+    }
+}
+set class_band [snap [expr {max(40.0, $class_area / $target_utilization / ($core_width - $west_strip))}] $row_height]
+set fixed_height [expr {$baseline_height + 4 * $coefficient_height + $back_gap + 8 * $macro_halo}]
+set core_height [expr {$core_area / $core_width}]
+set lane_band [snap [expr {max(40.0, ($core_height - $fixed_height - $class_band) / 2)}] $row_height]
+set core_height [snap [expr {$fixed_height + $class_band + 2 * $lane_band}] $row_height]
+
+puts [format "floorplan: cells %.0f um2, scan growth %.0f um2, placed estimate %.0f um2" $cell_area $scan_growth $placed_area]
+puts [format "floorplan: free %.0f + macros %.0f + halos %.0f + keep-out %.0f = %.0f um2" $free_area $macro_area $halo_area $keepout_area $core_area]
+puts [format "floorplan: core %.2f x %.2f um (%.3f mm2), west strip %.2f, east strip %.2f, lane bands %.2f, classifier band %.2f" \
+    $core_width $core_height [expr {$core_width * $core_height / 1e6}] $west_strip $east_strip $lane_band $class_band]
+
+# Make the die and rows, leaving a margin for the pins
+set margin_x [expr {20 * $site_width}]
+set margin_y [expr {3 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+# Leave the keep-out corner out of the core, so it gets no rows
+set keepout_x [expr {$margin_x + [snap [expr {$keepout_size - $margin_x}] $site_width]}]
+set keepout_y [expr {$margin_y + [snap [expr {$keepout_size - $margin_y}] $row_height]}]
+set core_right [expr {$margin_x + $core_width}]
+set core_top [expr {$margin_y + $core_height}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width 0 $die_width $die_height 0 $die_height] \
+    -core_area [list $keepout_x $margin_y $core_right $margin_y $core_right $core_top \
+        $margin_x $core_top $margin_x $keepout_y $keepout_x $keepout_y]
+
+# Lay tracks on the cell grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal $signal_layers
+
+# Place the coefficient memories as facing pairs in two columns
+# A pair's pins face the band of 16 lanes between them, and the backs of neighbouring pairs meet at the back gap.
+set west_column [expr {$margin_x + $west_strip + $macro_halo}]
+set east_column [expr {$west_column + $coefficient_width + $spine_width}]
+set baseline_y [expr {$margin_y + $macro_halo}]
+set c3_y [expr {$baseline_y + $baseline_height + 2 * $macro_halo + $class_band}]
+set c2_y [expr {$c3_y + $coefficient_height + 2 * $macro_halo + $lane_band}]
+set c1_y [expr {$c2_y + $coefficient_height + $back_gap}]
+set c0_y [expr {$c1_y + $coefficient_height + 2 * $macro_halo + $lane_band}]
+set tile_rows [list [list $c0_y R0] [list $c1_y MX] [list $c2_y R0] [list $c3_y MX]]
+
+foreach inst $coefficient_macros {
+    if {![regexp {u_tile\[(\d+)\]} [string map {\\ ""} [$inst getName]] -> tile]} {
+        set tile [lsearch -exact $coefficient_macros $inst]
+    }
+    set x [expr {$tile < 4 ? $west_column : $east_column}]
+    lassign [lindex $tile_rows [expr {$tile % 4}]] y orientation
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+}
+
+# Place the baseline banks at the foot of the columns, pins up to the classifier
+foreach inst $baseline_macros x [list $west_column $east_column] {
+    place_macro -macro_name [$inst getName] -location [list $x $baseline_y] -orientation MX -exact
+}
+
+# Place the record banks above the keep-out, pins facing the ingest between them
+# The gap also takes the digitizer pins, so it is never below 100 um.
+set ingest_area [expr {[dict exists $unit_area u_ingest] ? [dict get $unit_area u_ingest] * $layout_growth : 0.0}]
+set ingest_gap [snap [expr {max(100.0, $ingest_area / $target_utilization / $west_strip)}] $row_height]
+set record_a_y [expr {$margin_y + [snap [expr {$keepout_size - $margin_y + $macro_halo}] $row_height]}]
+set record_b_y [expr {$record_a_y + $record_height + 2 * $macro_halo + $ingest_gap}]
+set record_x [expr {$margin_x + $macro_halo}]
+lassign $record_macros record_a record_b
+place_macro -macro_name [$record_a getName] -location [list $record_x $record_a_y] -orientation MX -exact
+place_macro -macro_name [$record_b getName] -location [list $record_x $record_b_y] -orientation R0 -exact
+
+foreach inst [concat $coefficient_macros $record_macros $baseline_macros] {
+    $inst setPlacementStatus FIRM
+}
+
+# Keep cells, wires and straps out of the southwest corner
+set keepout_edge [expr {round($keepout_size * $dbu)}]
+odb::dbBlockage_create $block 0 0 $keepout_edge $keepout_edge
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+    odb::dbObstruction_create $block [[$db getTech] findLayer $layer] 0 0 $keepout_edge $keepout_edge
+}
+
+# Keep cells out of two routing throats
+# Lanes placed in the corner under the lower record bank reach their memory only through the gap beside the
+# bank, and cells in the spine beside the lowest coefficient pair take the tracks that every net between the
+# classifier band and the rest of the die must cross. Global routing overflowed at both places.
+set record_right [expr {round(($record_x + $record_width + $macro_halo) * $dbu)}]
+set record_foot [expr {round(($record_a_y - $macro_halo) * $dbu)}]
+odb::dbBlockage_create $block $keepout_edge 0 $record_right $record_foot
+set throat_left [expr {round(($west_column + $coefficient_width) * $dbu)}]
+set throat_right [expr {round($east_column * $dbu)}]
+set throat_bottom [expr {round(($c3_y - $macro_halo) * $dbu)}]
+set throat_top [expr {round(($c3_y + $coefficient_height + $macro_halo) * $dbu)}]
+odb::dbBlockage_create $block $throat_left $throat_bottom $throat_right $throat_top
+
+# Cut the rows under the memories and their halos
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Place the pins on their edges
+set record_a_top [expr {$record_a_y + $record_height + $macro_halo}]
+set spine_x [expr {$west_column + $coefficient_width}]
+set_io_pin_constraint -pin_names [get_ports $west_pins] -region [format "left:%.2f-%.2f" $record_a_top [expr {$record_b_y - $macro_halo}]]
+set_io_pin_constraint -pin_names [get_ports $east_pins] -region [format "right:%.2f-%.2f" $baseline_y [expr {$c3_y - $macro_halo}]]
+set_io_pin_constraint -pin_names [get_ports reg_*] -region [format "top:%.2f-%.2f" $margin_x [expr {$margin_x + $west_strip}]]
+set_io_pin_constraint -pin_names [get_ports {clk_* rst_* scan_*}] -region [format "top:%.2f-%.2f" $spine_x [expr {$spine_x + $spine_width}]]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -exclude bottom:*
+
+# Swap every flop for its scan twin
+# This is done by database edits before the grid is built, because the stock scan replacement crashes on this
+# kit once the grid exists.
+swap_scan_flops
+
+write_db $build_dir/floorplan.odb
+write_def $build_dir/floorplan.def

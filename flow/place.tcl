@@ -1,0 +1,24 @@
+# Placement
+
+source flow/settings.tcl
+set design_input $build_dir/pdn.odb
+source flow/setup.tcl
+source flow/scan.tcl
+
+# Spread the cells under timing, with room for the wires
+global_placement -timing_driven -routability_driven -routability_target_rc_metric $routability_target -density $place_density
+
+# Stitch the chains by location, once the flops have places
+stitch_scan_chains
+
+# Put a buffer behind every input and before every output, as sign-off asks of ports that switch
+buffer_ports
+
+# Buffer long and heavy nets, then legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+write_db $build_dir/placed.odb
+write_def $build_dir/placed.def

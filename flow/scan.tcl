@@ -1,0 +1,213 @@
+# Scan insertion
+
+proc swap_scan_flops {} {
+    global scan_twins scan_enable_port
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set enable_net [[$block findBTerm $scan_enable_port] getNet]
+
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set master_name [[$inst getMaster] getName]
+        if {![dict exists $scan_twins $master_name]} continue
+
+        # Note the connections, then replace the flop under its own name
+        set name [$inst getName]
+        set connections {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                lappend connections [[$iterm getMTerm] getName] $net
+            }
+        }
+        set dont_touch [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+        set scan [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master_name]] $name]
+        foreach {pin net} $connections {
+            [$scan findITerm $pin] connect $net
+        }
+        [$scan findITerm SCE] connect $enable_net
+        $scan setDoNotTouch $dont_touch
+        incr swapped
+    }
+    puts "scan: $swapped flops swapped for their scan twins"
+}
+
+# Follow buffers, inverters and clock gates back to the clock port
+proc clock_port_of {net} {
+    foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set inputs {}
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal] && [[$pin getMTerm] getName] ni {GATE SCE}} {
+                lappend inputs $pin
+            }
+        }
+        if {[llength $inputs] != 1} {
+            error "scan: clock net [$net getName] is driven by [$inst getName], which is no buffer or clock gate"
+        }
+        return [clock_port_of [[lindex $inputs 0] getNet]]
+    }
+    error "scan: clock net [$net getName] has no driver"
+}
+
+proc center_of {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc chain_net {block name} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+    }
+    return $net
+}
+
+# A flop that loads from another clock domain or from a constant is the first stage of a synchronizer
+proc first_stage {inst domains} {
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[[$driver getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+            return 1
+        }
+        if {[dict exists $domains $driver] && [dict get $domains $driver] ne [dict get $domains $inst]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc stitch_scan_chains {} {
+    global scan_twins scan_chains lockup_latch
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+
+    # Collect the scan flops with their clock domains and places
+    set scan_masters [dict values $scan_twins]
+    set flops {}
+    set domains [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $scan_masters} continue
+        lassign [center_of $inst] x y
+        lappend flops [list $inst $x $y]
+        dict set domains $inst [clock_port_of [[$inst findITerm CLK] getNet]]
+    }
+    set main_domain clk_core
+    puts "scan: [llength $flops] scan flops, [llength [lsearch -all [dict values $domains] $main_domain]] on $main_domain"
+
+    # Cut the die into balanced vertical stripes, one a chain
+    set flops [lsort -integer -index 1 $flops]
+    set total [llength $flops]
+    set chains {}
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set first [expr {$chain * $total / $scan_chains}]
+        set last [expr {($chain + 1) * $total / $scan_chains - 1}]
+        set stripe [lrange $flops $first $last]
+
+        # Run down the west half of the stripe and back up the east half, so both ends are at the north edge
+        set middle [expr {[llength $stripe] / 2}]
+        set down [lsort -integer -decreasing -index 2 [lrange $stripe 0 [expr {$middle - 1}]]]
+        set up [lsort -integer -index 2 [lrange $stripe $middle end]]
+        set order [lmap entry [concat $down $up] {lindex $entry 0}]
+
+        # Gather other domains into one run inside the chain, so that it starts and ends on the main clock
+        set main {}
+        set other {}
+        foreach inst $order {
+            if {[dict get $domains $inst] eq $main_domain} {
+                lappend main $inst
+            } else {
+                lappend other $inst
+            }
+        }
+        if {[llength $other] > 0} {
+            set at [expr {max(1, min([llength $main] - 1, [lsearch -exact $order [lindex $other 0]]))}]
+            set order [concat [lrange $main 0 [expr {$at - 1}]] $other [lrange $main $at end]]
+        }
+
+        # End the chain on a flop that is no synchronizer stage
+        set tail [expr {[llength $order] - 1}]
+        while {$tail > 0 && [first_stage [lindex $order $tail] $domains]} {
+            incr tail -1
+        }
+        if {$tail < [llength $order] - 1} {
+            set order [concat [lrange $order 0 [expr {$tail - 1}]] [lrange $order [expr {$tail + 1}] end] [list [lindex $order $tail]]]
+        }
+        lappend chains $order
+    }
+
+    # Wire each chain from its scan input to its scan output
+    set latch_master [$db findMaster $lockup_latch]
+    set tie_master [$db findMaster sg13g2_tiehi]
+    set latches 0
+    set chain 0
+    foreach order $chains {
+        set source [chain_net $block "scan_in\[$chain\]"]
+        set input_port [$block findBTerm "scan_in\[$chain\]"]
+        if {[$input_port getNet] eq "NULL"} {
+            $input_port connect $source
+        }
+        set source [$input_port getNet]
+        set previous ""
+        foreach inst $order {
+            # Put a lockup latch, open while the launching clock is low, at each change of clock domain
+            if {$previous ne "" && [dict get $domains $previous] ne [dict get $domains $inst]} {
+                set name "scan_lockup_${chain}_$latches"
+                set latch [odb::dbInst_create $block $latch_master $name]
+                set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
+                set high [odb::dbNet_create $block "${name}_high"]
+                [$tie findITerm L_HI] connect $high
+                [$latch findITerm RESET_B] connect $high
+                [$latch findITerm D] connect $source
+                [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+                set source [odb::dbNet_create $block "${name}_q"]
+                [$latch findITerm Q] connect $source
+                lassign [center_of $inst] x y
+                foreach cell [list $latch $tie] {
+                    $cell setLocation $x $y
+                    $cell setPlacementStatus PLACED
+                }
+                incr latches
+            }
+            [$inst findITerm SCD] connect $source
+            set q [$inst findITerm Q]
+            if {[$q getNet] eq "NULL"} {
+                $q connect [odb::dbNet_create $block "[$inst getName]_scan_q"]
+            }
+            set source [$q getNet]
+            set previous $inst
+        }
+
+        # Drive the scan output from the last flop in place of its tie
+        set output_port [$block findBTerm "scan_out\[$chain\]"]
+        set tied [$output_port getNet]
+        $output_port disconnect
+        $output_port connect $source
+        if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+            set loads 0
+            foreach iterm [$tied getITerms] {
+                incr loads [$iterm isInputSignal]
+            }
+            if {$loads == 0} {
+                foreach iterm [$tied getITerms] {
+                    odb::dbInst_destroy [$iterm getInst]
+                }
+                odb::dbNet_destroy $tied
+            }
+        }
+        puts "scan: chain $chain holds [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
+        incr chain
+    }
+    puts "scan: $latches lockup latches"
+}

@@ -1,0 +1,87 @@
+# Layout settings
+
+# Files
+set top nozzle_sensor
+set build_dir build/flow
+set sdc_file constraints/nozzle_sensor_func.sdc
+
+# Floorplan
+set target_utilization 0.62
+set layout_growth 1.20
+set aspect_ratio 1.3
+set keepout_size 250.0
+set macro_halo 10.0
+set back_gap 15.12
+set spine_width 80.0
+set pin_margin 10.0
+set macro_orientations {R0 MX}
+
+# Pin sides by prefix
+set west_pins {dig_*}
+set east_pins {res_*}
+set north_pins {reg_* clk_* rst_* scan_*}
+
+# Routing
+set signal_layers Metal1-Metal5
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# Scan
+set scan_chains 8
+set scan_enable_port scan_en
+set lockup_latch sg13g2_dllrq_1
+set scan_twins {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# Placement
+set place_density 0.70
+set routability_target 0.85
+
+# Timing modes and corners
+# The fast memory views are characterized at -55 C, the cells at -40 C.
+set mode_constraints {
+    func constraints/nozzle_sensor_func.sdc
+    shift constraints/nozzle_sensor_shift.sdc
+}
+set corner_views {
+    slow {slow_1p08V_125C slow_1p08V_125C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+# Clock tree
+set clock_root_cell sg13g2_buf_16
+set clock_tap_cell sg13g2_buf_16
+set clock_cluster_size 8
+set clock_skew_limit 0.15
+set small_clock_limit 10
+set small_clock_buffer sg13g2_buf_4
+set scan_enable_fanout 8
+
+# Timing repair
+# Hold into the memories needs the wider margin, since their hold times reach 1 ns at the slow corner.
+set setup_margin 0.05
+set hold_margin 0.1
+set eco_hold_margin 0.02
+# Keep slew and load a fifth under their limits, since sign-off extracts the slow corner with more capacitance
+set slew_margin 20
+set cap_margin 20
+
+# Global routing
+# These shares of each layer are held back for the detailed router. Larger ones on Metal2 and Metal3
+# overflowed the spine beside the lowest memories.
+set layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+
+# Antennas and detailed routing
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set route_threads 4
+
+# Fill, without decap cells, which break rule M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Extraction
+set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
