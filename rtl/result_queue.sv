@@ -32,6 +32,7 @@ module result_queue (
   logic [WIDTH-1:0] pushed;
   logic [WIDTH-1:0] entries [3];
   logic [WIDTH-1:0] offered;
+  logic [WIDTH-1:0] stored_head;
   logic [WIDTH-1:0] output_next;
 
   logic [1:0] write_pointer;
@@ -59,7 +60,16 @@ module result_queue (
   assign load_output = advance & (stored_any | push);
   assign pop_store = advance & stored_any;
   assign store_push = push & ~(advance & ~stored_any);
-  assign output_next = stored_any ? entries[read_pointer] : pushed;
+  assign output_next = stored_any ? stored_head : pushed;
+
+  // Select the oldest stored result; the pointer never reaches 3
+  always_comb begin
+    case (read_pointer)
+      2'd1: stored_head = entries[1];
+      2'd2: stored_head = entries[2];
+      default: stored_head = entries[0];
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
