@@ -74,6 +74,10 @@ foreach inst [concat $coefficient_macros $record_macros $baseline_macros] {
     set halo_area [expr {$halo_area + ($width + 2 * $macro_halo) * ($height + 2 * $macro_halo) - $width * $height}]
 }
 set placed_area [expr {($cell_area + $scan_growth) * $layout_growth}]
+if {[info exists frozen_placed_area]} {
+    puts [format "floorplan: estimate %.0f um2, outline from the frozen placed area %.0f um2" $placed_area $frozen_placed_area]
+    set placed_area $frozen_placed_area
+}
 set free_area [expr {$placed_area / $target_utilization}]
 set keepout_area [expr {$keepout_size * $keepout_size}]
 set core_area [expr {$free_area + $macro_area + $halo_area + $keepout_area}]
@@ -169,6 +173,18 @@ place_macro -macro_name [$record_b getName] -location [list $record_x $record_b_
 
 foreach inst [concat $coefficient_macros $record_macros $baseline_macros] {
     $inst setPlacementStatus FIRM
+}
+
+# Keep Metal1 wires a micron clear of the memories
+# Every Metal1 wire is wider than 0.15 um, so the kit's rule M1.e asks 0.22 um beside it over a parallel run of
+# 1 um, and the router keeps only the plain 0.18 um from a memory's edge.
+set metal1 [[$db getTech] findLayer Metal1]
+set metal1_clearance [expr {round(1.0 * $dbu)}]
+foreach inst [concat $coefficient_macros $record_macros $baseline_macros] {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $metal1 \
+        [expr {[$box xMin] - $metal1_clearance}] [expr {[$box yMin] - $metal1_clearance}] \
+        [expr {[$box xMax] + $metal1_clearance}] [expr {[$box yMax] + $metal1_clearance}]
 }
 
 # Keep cells, wires and straps out of the southwest corner

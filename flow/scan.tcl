@@ -88,6 +88,39 @@ proc first_stage {inst domains} {
     return 0
 }
 
+# A flop whose reset pin is tied off, also through buffers, holds no known value after reset
+proc has_reset {inst} {
+    set pin [$inst findITerm RESET_B]
+    for {set level 0} {$level < 32} {incr level} {
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+            return 0
+        }
+        set driver ""
+        foreach iterm [[$pin getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 1
+        }
+        if {[[$driver getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+            return 0
+        }
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend inputs $iterm
+            }
+        }
+        if {[llength $inputs] != 1} {
+            return 1
+        }
+        set pin [lindex $inputs 0]
+    }
+    return 1
+}
+
 proc stitch_scan_chains {} {
     global scan_twins scan_chains lockup_latch
     set db [ord::get_db]
@@ -136,9 +169,11 @@ proc stitch_scan_chains {} {
             set order [concat [lrange $main 0 [expr {$at - 1}]] $other [lrange $main $at end]]
         }
 
-        # End the chain on a flop that is no synchronizer stage
+        # End the chain on a reset flop of the main clock that is no synchronizer stage, so that scan_out is
+        # known from reset on
         set tail [expr {[llength $order] - 1}]
-        while {$tail > 0 && [first_stage [lindex $order $tail] $domains]} {
+        while {$tail > 0 && ([first_stage [lindex $order $tail] $domains] || ![has_reset [lindex $order $tail]]
+                || [dict get $domains [lindex $order $tail]] ne $main_domain)} {
             incr tail -1
         }
         if {$tail < [llength $order] - 1} {
@@ -189,11 +224,21 @@ proc stitch_scan_chains {} {
             set previous $inst
         }
 
-        # Drive the scan output from the last flop in place of its tie
+        # Drive the scan output from the last flop in place of its tie, through an AND with scan_mode
+        # A chain can end on a datapath flop without reset, so the gate keeps scan_out low and known in
+        # functional mode.
         set output_port [$block findBTerm "scan_out\[$chain\]"]
         set tied [$output_port getNet]
         $output_port disconnect
-        $output_port connect $source
+        set gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_1] "scan_out_gate_$chain"]
+        set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+        [$gate findITerm A] connect $source
+        [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
+        [$gate findITerm X] connect $gated
+        $output_port connect $gated
+        set tail_box [[lindex $order end] getBBox]
+        $gate setLocation [$tail_box xMin] [$tail_box yMin]
+        $gate setPlacementStatus PLACED
         if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
             set loads 0
             foreach iterm [$tied getITerms] {

@@ -8,6 +8,8 @@ set sdc_file constraints/nozzle_sensor_func.sdc
 # Floorplan
 set target_utilization 0.62
 set layout_growth 1.20
+# Placed cell area of the first full pass, which froze the outline at RTL freeze
+set frozen_placed_area 1296819.0
 set aspect_ratio 1.3
 set keepout_size 250.0
 set macro_halo 10.0

@@ -167,7 +167,7 @@ class Checker:
 
 
 def trace_chains(design, sizes, chain_count):
-    """Follow each chain from its scan input through buffers, inverter pairs and lockup latches to its scan output."""
+    """Follow each chain from its scan input through buffers, inverter pairs, lockup latches and the output gate."""
     components = design["components"]
     loads = {}
     net_of_output = {}
@@ -187,7 +187,10 @@ def trace_chains(design, sizes, chain_count):
             master = components.get(instance, ("", None))[0]
             if pin == "SCD" or (pin == "D" and master.startswith("sg13g2_dll")):
                 return (instance, pin)
-            if master.startswith(("sg13g2_buf", "sg13g2_dlygate", "sg13g2_inv")) and pin == "A" and instance not in seen:
+            passes = master.startswith(("sg13g2_buf", "sg13g2_dlygate", "sg13g2_inv"))
+            # The AND with scan_mode in front of each scan output
+            passes = passes or master.startswith("sg13g2_and2")
+            if passes and pin == "A" and instance not in seen:
                 seen.add(instance)
                 output = "Y" if master.startswith("sg13g2_inv") else "X"
                 found = next_stage(net_of_output.get((instance, output)), seen)
