@@ -29,3 +29,8 @@ signoff: final-def
 
 clean:
 	rm -rf build/flow build/signoff build/checks
+
+# Supply feed points of the drop analysis, from the routed DEF
+.PHONY: supply-feeds
+supply-feeds: final-def
+	python3 scripts/supply_feeds.py build/flow/final.def signoff/supply_feeds.toml

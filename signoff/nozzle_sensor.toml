@@ -1,4 +1,4 @@
-include = "signoff/nozzle_sensor.limits.toml"
+include = ["signoff/nozzle_sensor.limits.toml", "signoff/supply_feeds.toml"]
 design = "design.json"
 patience = 3
 
@@ -30,8 +30,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added in the layout flow"
 
-[power]
-workload = "test=workload"
 
 [[crossing]]
 scheme = "synchroniser"
