@@ -1,0 +1,157 @@
+Design review
+=============
+
+The implementation plan was reviewed against the partition hand-off sheet
+before any RTL was written, by working concrete cases through it. A second
+reading of the plan added cases D1 to D5. Each row gives the failing case, its
+severity, the fix now in the specification or the plan, and the testbench run
+or flow run that covers it. Testbench runs are named by their plusargs, and
+flow figures come from the runs recorded under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With ``res_ready`` registered, a result taken in cycle t is still
+       offered in t+1 and is taken twice. A saturated digitizer had beat 0 of
+       a new set accepted with no free bank.
+     - high
+     - ``res_ready`` drives the output register's load and the queue's read
+       pointer in its own cycle. ``dig_valid`` drives the ingest's write
+       enable, and ``dig_ready`` is computed one beat ahead.
+     - ``+test=backpressure``, ``+test=workload`` (each result exactly once,
+       no beat lost)
+   * - R2
+     - A learn bit let a clog record move the nozzle's mean and MAD.
+     - high
+     - No learn bit. Only healthy records update, and software seeds the
+       baselines over the register port.
+     - ``+test=baseline`` (read-back after bubble, clog and dry records)
+   * - R3
+     - The core writes the score floor and raises done, then ``rst_core_n``
+       falls. The register side acknowledges a write that the reset has
+       undone, and a read could return a register being reset.
+     - high
+     - The core's reset state is synchronized into the register domain.
+       While it is seen, the request stays raised, done is ignored and
+       ``reg_ack`` is withheld, and the core repeats the access after reset.
+       The read data holding register has no reset.
+     - ``+test=reset_cross`` (core reset in each cycle of a write and a read)
+   * - R4
+     - With ``res_ready`` low the queue fills and the sequencer stops, so a
+       template write waiting for the next tap 0 was never acknowledged and
+       blocked the port.
+     - medium
+     - Every cycle without a coefficient read is a write slot, including
+       while the sequencer is stopped.
+     - ``+test=registers`` (template write with the queue full)
+   * - R5
+     - Nozzle 200 in channel 3 of one set and channel 0 of the next: the
+       second record's baseline read came before the first record's
+       write-back, and its own write-back erased that update.
+     - medium
+     - The baseline read is made at tap 128 of the running record, which
+       always follows the previous write-back.
+     - ``+test=baseline``, ``+test=workload`` (the grid case repeats nozzles
+       in consecutive records)
+   * - R6
+     - Reading the low half, a classifier write-back, then the high half
+       returned halves of two words. Seeding in two writes could mix halves.
+     - medium
+     - Reading the low half latches the whole word. Writing the high half
+       stages it for one whole-word write with the low half.
+     - ``+test=registers`` (baseline access while the same nozzle updates)
+   * - R7
+     - With 16-bit score fields, shift 7 and 5 fraction bits, a healthy
+       nozzle alternating between bins 5 and 6 saw its MAD decay to zero and
+       then read as bubble.
+     - medium
+     - Seven fraction bits on the bin fields and rounding before the shift,
+       fixed in the specification's baseline word.
+     - Reference model self-test, ``+test=baseline``
+   * - R8
+     - Both memory columns needed 540 to 675 um per 16-lane band at 62%, and
+       the digitizer pins fell inside the keep-out.
+     - high
+     - Record banks in the west strip above the keep-out, one baseline bank
+       at the foot of each column, spill areas beside each column, and the
+       ``dig_`` pins above the keep-out.
+     - Floorplan check on the placed design
+   * - R9
+     - The plan's list of clock gates covered at most 86% of the flops.
+     - medium
+     - Every register with a load enable is gated.
+     - Clock-gating count after each synthesis
+   * - R10
+     - An outline taken from the synthesized area alone missed 62% once scan
+       flops, tree, hold and repair cells were placed.
+     - high
+     - The outline is fixed from the placed area and frozen from the first
+       full pass.
+     - Utilization of the first full pass
+   * - R11
+     - Enables crossed the spine with one register per band, so a far tile's
+       gates opened late and the first record after idle lost taps 0 and 1.
+     - high
+     - Every tile gets its sample, address and enable copies through the
+       same number of registers.
+     - ``+test=first_after_idle``
+   * - R12
+     - Fewer than 64 lanes need two passes and miss the product-rate power
+       target.
+     - high
+     - ``LANES`` is 64 or 32 and stays 64 unless the first synthesis exceeds
+       the sign-off capacity.
+     - Cell count of the first synthesis
+   * - R13
+     - The 512-word baseline memories deliver read data 6.4 to 6.7 ns after
+       the clock, leaving a few hundred picoseconds.
+     - medium
+     - The baseline read registers sit at the memory pins with no logic
+       before them.
+     - Placed timing report, baseline read paths
+   * - D1
+     - An asynchronously asserted core reset clears the memories' address
+       and enable registers inside their setup window, so a write can land on
+       another word, and templates, which software cannot read back, can be
+       corrupted silently.
+     - high
+     - The core reset is synchronized on both edges, so every memory pin
+       changes only just after a clock edge.
+     - ``+test=reset_core`` (templates and baselines kept); reset crossing
+       structure in sign-off
+   * - D2
+     - With integer score fields in units of 16, shift 7 lets the mean only
+       sink and the MAD only fall, so a healthy score just below the settled
+       mean reads as clog.
+     - medium
+     - Score mean of 14 bits and MAD of 12 bits in single ``res_score``
+       units, saturating, and rounding before the shift.
+     - Reference model self-test (score drift), ``+test=baseline``
+   * - D3
+     - The staged high half of a baseline write was cleared by a core reset
+       before the low half arrived, so the word was written with a zero high
+       half after both writes were acknowledged.
+     - medium
+     - The staged half and the latched read word have no reset.
+     - ``+test=reset_cross``
+   * - D4
+     - The core-reset flag entered register-clock logic asynchronously, so
+       ``reg_ack`` and the read data load could disagree.
+     - medium
+     - The flag passes two ``clk_reg`` flops before any logic uses it. An
+       access already seen as done completes normally.
+     - ``+test=reset_cross``, crossings check in sign-off
+   * - D5
+     - A register reset cleared the held address and data of a write that the
+       core was about to perform, overwriting a template nobody addressed.
+     - medium
+     - The held fields have no reset and load only while the request level
+       and the synchronized done are both low.
+     - ``+test=reset_reg``
