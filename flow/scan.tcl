@@ -226,7 +226,7 @@ proc stitch_scan_chains {} {
 
         # Drive the scan output from the last flop in place of its tie, through an AND with scan_mode
         # A chain can end on a datapath flop without reset, so the gate keeps scan_out low and known in
-        # functional mode.
+        # functional mode. A buffer at the pin then drives the port, as sign-off asks of every port.
         set output_port [$block findBTerm "scan_out\[$chain\]"]
         set tied [$output_port getNet]
         $output_port disconnect
@@ -235,10 +235,17 @@ proc stitch_scan_chains {} {
         [$gate findITerm A] connect $source
         [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
         [$gate findITerm X] connect $gated
-        $output_port connect $gated
         set tail_box [[lindex $order end] getBBox]
         $gate setLocation [$tail_box xMin] [$tail_box yMin]
         $gate setPlacementStatus PLACED
+        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "scan_out_buffer_$chain"]
+        set buffered [odb::dbNet_create $block "scan_out_buffered_$chain"]
+        [$buffer findITerm A] connect $gated
+        [$buffer findITerm X] connect $buffered
+        $output_port connect $buffered
+        set pin_box [$output_port getBBox]
+        $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] - 20 * [$block getDbUnitsPerMicron]}]
+        $buffer setPlacementStatus PLACED
         if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
             set loads 0
             foreach iterm [$tied getITerms] {
