@@ -38,71 +38,73 @@ foreach scene $scenes {
     incr limit_misses [rule_misses $scene]
 }
 
-# Mend hold short of the margin too, since sign-off extracts the fast corner with less capacitance
-if {$setup_misses == 0 && $hold_misses == 0 && $limit_misses == 0} {
-    puts $summary "No scene misses setup, slew, load or fanout, or hold by $eco_hold_margin ns, so the routed database is kept as it is."
-} else {
-    # Note every cell's master and place, and every net's pins
-    set before [dict create]
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
-    set pins_before [dict create]
-    foreach net [$block getNets] {
-        dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
-    }
+# Repair in every case, since loads and slews inside the repair margins count too
+# The flow extracts with the kit's nominal rules, and sign-off's slow corner takes 12% more capacitance, so a
+# net at 95% of its limit here fails there. Hold short of the margin is mended too, since sign-off extracts the
+# fast corner with less capacitance.
+puts $summary "Scenes that miss: setup $setup_misses, hold by $eco_hold_margin ns $hold_misses, slew, load or fanout $limit_misses"
 
-    # Repair on the extracted wires
-    global_route -start_incremental
-    if {$limit_misses > 0} {
-        repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-    }
-    if {$setup_misses > 0} {
-        repair_timing -setup -setup_margin 0
-    }
-    if {$hold_misses > 0} {
-        repair_timing -hold -hold_margin $eco_hold_margin
-    }
+# Note every cell's master and place, and every net's pins
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+}
 
-    # Let only new and resized cells move while they are legalized
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-                && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
+# Repair on the extracted wires
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+if {$setup_misses > 0} {
+    repair_timing -setup -setup_margin 0
+}
+if {$hold_misses > 0} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+}
 
-    # Take the wires off every net whose pins changed or moved, so that the router lays them again
-    set touched 0
-    foreach net [$block getNets] {
-        set name [$net getName]
-        set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
-        set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
-        if {!$changed} {
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                set name [$inst getName]
-                if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-                    set changed 1
-                    break
-                }
+# Let only new and resized cells move while they are legalized
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Take the wires off every net whose pins changed or moved, so that the router lays them again
+set touched 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
+    if {!$changed} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set name [$inst getName]
+            if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+                set changed 1
+                break
             }
         }
-        if {$changed && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        incr touched $changed
     }
-    puts $summary "Nets routed again: $touched"
-    global_route -end_incremental
-
+    if {$changed && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr touched $changed
+}
+puts $summary "Nets routed again: $touched"
+global_route -end_incremental
+if {$touched == 0} {
+    puts $summary "No cell was added, resized or moved, so the routed database is kept as it is."
+} else {
     # Route the touched nets, mend antennas and connect the supplies of new cells
     set_thread_count $route_threads
     detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
