@@ -5,6 +5,7 @@ SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
 -include flow/checks.mk
+-include flow/views.mk
 
 .PHONY: test model-test sim bench-signoff early signoff clean
 
@@ -14,18 +15,29 @@ test: model-test bench-signoff flow-ci check-floorplan early equivalence
 model-test:
 	python3 model/test_model.py
 
+# Every bench run on the RTL in the simulator
+RTL_LIST = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(p.split()[0].replace("+test=", "") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+
 sim:
-	$(MAKE) -f tools/tools.mk simulate-bench
+	@mkdir -p build/sim
+	@printf '%s\n' +incdir+tb $(RTL_LIST) $(KIT_MODELS) $(BENCH_FILES) > build/sim/bench.f
+	@for run in $(BENCH_RUNS); do \
+	    echo "sim: +test=$$run, log in build/sim/$$run.log"; \
+	    $(call simulate_four_state,build/sim/bench.f,$(BENCH_TOP),1,+test=$$run) > build/sim/$$run.log 2>&1; \
+	    tail -1 build/sim/$$run.log | grep -q '^BENCH PASS' || { tail -5 build/sim/$$run.log; echo "sim: $$run failed"; exit 1; }; \
+	done; echo "sim: PASS, every run"
 
 bench-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 early: placed-def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early build/flow/placed.def --out build/signoff/early
 
-# Full sign-off from a clean checkout
-signoff: final-def
+# Full sign-off from a clean checkout, with the own checks
+signoff: final-def gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	$(MAKE) power-check four-state four-state-layout scan-shift gating-final
 
 clean:
 	rm -rf build/flow build/signoff build/checks

@@ -6,7 +6,7 @@ VIEWS_LIBERTY := $(VIEWS_DIR)/nozzle_sensor_slow_1p08V_125C.lib $(VIEWS_DIR)/noz
 VIEWS_FILES := $(VIEWS_DIR)/nozzle_sensor.lef $(VIEWS_LIBERTY) $(VIEWS_DIR)/nozzle_sensor.v $(VIEWS_DIR)/nozzle_sensor.gds \
     $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/nozzle_sensor_$(corner).spef) \
     $(VIEWS_DIR)/nozzle_sensor_func.sdc $(VIEWS_DIR)/nozzle_sensor_shift.sdc
-VIEWS_INPUTS := $(FLOW_DIR)/final.stamp $(FLOW_DIR)/gds.stamp flow/settings.tcl flow/views.tcl $(SDC_FILES)
+VIEWS_INPUTS := $(FLOW_DIR)/final.stamp $(FLOW_DIR)/gds.stamp flow/settings.tcl flow/views.tcl $(SDC_FILES) constraints/views_func.sdc
 VIEWS_COMMAND := $(call place_route,flow/views.tcl,LOG)
 
 .PHONY: views
