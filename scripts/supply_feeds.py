@@ -57,6 +57,8 @@ def main():
         "",
         "[power]",
         'workload = "test=workload"',
+        'from_ns = "workload_start_ns"',
+        'to_ns = "workload_end_ns"',
     ]
     for net in ("VDD", "VSS"):
         points = []
