@@ -10,10 +10,13 @@ Views
 
 ``make finish`` builds the routed database, the final DEF and netlist, the
 GDS with the kit's cells and memories merged, and the timing reports at both
-corners in ``build/flow/``. The sign-off run extracts its own parasitics
-(SPEF for each corner under ``build/signoff/nozzle_sensor/parasitics``).
-Block LEF and Liberty views are not produced yet, and are listed as open in
-the README.
+corners in ``build/flow/``. ``make views`` then writes the hand-off views to
+``build/views/``: the block LEF, Liberty timing models at the slow
+(``slow_1p08V_125C``) and fast (``fast_1p32V_m40C``) corners, the netlist,
+the GDS, SPEF and SDC. Each Liberty view is written in a session of its own
+corner, from constraints without driving cells, so the fast view keeps its
+own clock-to-output delays. The views hold the functional mode only, so
+``scan_out`` has no clock-to-output arc in them.
 
 Outline and pins
 ----------------
@@ -68,8 +71,8 @@ Clocks and resets
 other in normal operation. During scan shift both run at 25 MHz from one
 tester source and are timed together. Drive each clock pin with a cell of at
 least the strength of ``sg13g2_buf_8``. The clock tree inside the block has a
-mean insertion delay at the slow corner of about 1.7 ns on ``clk_core`` and
-0.76 ns on ``clk_reg``. Port budgets count from that mean arrival.
+mean insertion delay at the slow corner of about 1.54 ns on ``clk_core`` and
+1.19 ns on ``clk_reg``. Port budgets count from that mean arrival.
 
 ``rst_core_n`` and ``rst_reg_n`` are asynchronous inputs with the minimum
 lengths that the interface specification gives. Both clocks must run while

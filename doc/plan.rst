@@ -261,13 +261,13 @@ bank, two coefficient memories of 784.48 um stand side by side with the spine
 of 80 um between them, and an east strip of about 100 um takes the result
 queue and the east spill. At 62% the height then comes to 1,500.66 um, an
 aspect ratio of 1.59. The hand-off sheet asks for about 1.3 to 1, but the
-design measures about 58,000 synthesized and 71,500 placed cells against the
+design measures about 58,000 synthesized and 72,300 placed cells against the
 plan's estimate of 96,000, so an outline of 1.3 to 1 would leave utilization
 near 45%. The utilization target is kept, and the aspect ratio is listed as
 open. The band heights follow from the same script: 325.08 um for each lane
 band and 86.94 um for the classifier band.
 
-With the outline frozen, the placed utilization is 61.1%. From here on the
+With the outline frozen, the placed utilization is 61.5%. From here on the
 outline never grows.
 
 RTL freeze
@@ -325,7 +325,7 @@ Measured figures
      - 90
      -
    * - Synthesized total
-     - 58,008
+     - 58,037
      - 11,179
      - 80,600, 7,200
 
@@ -333,7 +333,7 @@ The counts come from the trial synthesis, and the total from the sign-off
 run's size check. The lanes hold more flops than planned because each lane
 keeps its own sample register, which the multiply path needed at 7.8 ns. The
 measured size replaces the plan's estimate as the planned size: about 58,000
-synthesized cells and 71,500 placed cells, of which 10,918 of 11,179 flops
+synthesized cells and 72,300 placed cells, of which 10,918 of 11,179 flops
 (97.7%) are behind clock gates.
 
 The testbench measures a latency of 15 edges from the read of tap 255 to the
