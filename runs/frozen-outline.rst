@@ -21,9 +21,23 @@ takes 12% more capacitance, so a net that the flow saw at 281 fF read
 314.5 fF. The ECO stage now runs the design repair with its 20% margins on
 every pass and routes again only the nets it touched. The AND gates drove
 four scan outputs directly where the port buffering had left them alone, so
-the scan stitching now puts a buffer at each scan output pin. A probe of
-placement, structure, electrical and slack on the new layout then passed
-(setup +0.402 ns, hold +0.056 ns at sign-off's extraction).
+the scan stitching now puts a buffer at each scan output pin. The whole sign-off command then passed on the new layout (41 minutes)::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  ir           2 of 2 items passed
+        note: static, with ideal supplies: VDD at the 705 points of power.sources; VSS at the 705 points of power.sources
+    PASS  mutants      2 of 2 items passed
+        note: survivor 90 (control): rtl/lane_tile.sv:89: u_tile[5].unit.quad_enable is never reset
+    PASS  drc          3 of 3 items passed
+        note: density was not checked
+    figures: setup_slack_ns=0.40211 hold_slack_ns=0.055702 ir_drop_pct=0.314 power_mw=127.2
+    SIGNOFF PASS nozzle_sensor: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Coverage reached 99.5% of lines and 99.0% of branches, and the benches caught
+all 30 drawn mutants and 19 of 20 in control logic. The survivor changes a
+register that copies a reset register on every edge, so it is low from the
+first edge of a reset, and no output shows it.
 
 Flow figures of the final layout::
 

@@ -1,0 +1,50 @@
+Runs
+====
+
+Each row is a run of the layout flow that decided something. Setup and hold
+slack are at the slow and fast corner of the functional mode, from the flow's
+own extraction with 5% derates, unless the row names a sign-off run. DRC
+counts the router's markers and, where a sign-off run read the GDS, the
+kit's deck. Area is the placed standard-cell area without fill. Each run
+has a record beside this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 8 7 8 10 10 11 12
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow (global route)
+     - DRC markers
+     - Area (um2)
+     - Utilization
+   * - `trial placement <trial-placement.rst>`__
+     - placement, ideal clocks
+     - +0.339
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 1,207,659
+     - 54.2%
+   * - `first full pass <first-full-pass.rst>`__
+     - GDS, sign-off without function checks
+     - +0.443
+     - 0
+     - +0.047
+     - 1 edge
+     - 0 router, 7 deck (M1.e)
+     - 1,296,819
+     - 58.2%
+   * - `frozen outline <frozen-outline.rst>`__
+     - GDS, full sign-off: SIGNOFF PASS
+     - +0.402 (sign-off)
+     - 0
+     - +0.056 (sign-off)
+     - 210 tracks on 161 edges
+     - 0 router, 0 deck
+     - 1,292,116
+     - 61.5%
