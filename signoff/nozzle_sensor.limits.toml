@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 200000
+cells = 100000
 
 [limits]
 ir_drop_pct = 3.0
@@ -79,3 +79,7 @@ max = 256
 [[goal]]
 figure = "bench_latency_cycles"
 max = 74
+
+[[goal]]
+figure = "die_area_um2"
+max = 3663400
