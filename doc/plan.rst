@@ -206,30 +206,74 @@ chain ends on the first stage of a synchronizer.
 Floorplan
 ---------
 
-The coefficient memories stand in two columns, tiles 0 to 3 in the west and
-4 to 7 in the east, as facing pairs. Each pair's pins face one shared band of
-16 lanes. Between the columns runs the spine, which carries the clock trunk,
-the sample and address copies, the lane enables, the template write data and
-the merge registers. The record banks stand in the west strip above the
-keep-out, with their pins facing the ingest between them, and the ``dig_``
-pins lie on the west edge beside that gap. The baseline banks stand at the
-foot of both columns with their pins up, and the classifier runs across the
-die above them. The result queue sits at its east end beside the ``res_``
-pins. Signals use Metal1 to Metal5. The grid uses Metal1 rails, horizontal
-Metal5 straps and vertical TopMetal1 straps, which are the block's supply
-pins, and Metal5 straps cross each memory's Metal4 supply pins. TopMetal2 is
-left to the chip. Macros are placed in R0 or MX only.
+The floorplan follows the data flow. Records enter at the west edge, are
+written into a record bank, and are read at the top of the spine, where the
+sample broadcast to the 64 lanes starts. The broadcast, the coefficient
+address and the lane enables run down the spine to the four rows of tiles,
+the tile winners run back along the spine to the merge, and the merge ends
+in the classifier above the baseline banks at the foot of the die. Results
+leave on the east edge.
 
-The keep-out of 250 x 250 um at the southwest corner holds no cells, no
-signal routing and no supply straps.
+.. code-block:: text
+
+   north: reg_*            clk_*, rst_*, scan_* over the spine
+   +--------------------------------------------------------------+
+   | register port   ingest writes, sequencer, sample root         |
+   |        +--------------+ S +--------------+                   |
+   |  west  |  record A MX | P |  record B MX |                   |
+   |  strip +--C0 R0-------+ I +--C4 R0-------+  east strip       |
+   |  dig_  |  lane band 0 | N |  lane band 0 |                   |
+   |  ingest+--C1 MX-------+ E +--C5 MX-------+  west and east    |
+   |  spill +--C2 R0-------+   +--C6 R0-------+  lane spill       |
+   |        |  lane band 1 |   |  lane band 1 |                   |
+   |        +--C3 MX-------+   +--C7 MX-------+            res_   |
+   |        classifier, merge end                  result queue   |
+   |        +--baseline even MX-+ +--baseline odd MX-+            |
+   | keep-  |                   | |                  |            |
+   | out    +-------------------+ +------------------+            |
+   +--------------------------------------------------------------+
+
+The coefficient memories stand in two columns, tiles 0 to 3 in the west and
+4 to 7 in the east, as facing pairs. Each pair's pins face one band of 16
+lanes, and the backs of neighbouring pairs meet across a gap of 15.12 um.
+The spine between the columns carries the clock trunk, the sample and
+address copies, the lane enables, the template write data and the merge
+registers. Metal2 and Metal4 cannot cross a memory, so every north-south
+signal uses the spine or the two side strips.
+
+The record banks stand at the north ends of the two columns, beside the top
+of the spine, back to back with tiles 0 and 4 and with their pins up. The
+sequencer reads them there and starts the broadcast down the spine. The
+ingest stands at the northwest corner beside the ``dig_`` pins, which take
+the upper west edge. Its bank writes cross the north band, and over the
+record banks on Metal5, to reach both banks. The register port stands at the
+north end of the west strip under the ``reg_`` pins, and the clock, reset and
+scan pins lie over the top of the spine, where the clock trunk starts.
+
+The baseline banks stand at the foot of both columns with their pins up,
+and the classifier runs across the die above them, where the spine ends. The
+result queue sits at its east end beside the ``res_`` pins. The lane bands
+do not hold all 64 lanes at 62%, so lanes 0 to 31 spill into the west strip
+above the keep-out and lanes 32 to 63 into the east strip.
+
+Signals use Metal1 to Metal5. The grid uses Metal1 rails, horizontal Metal5
+straps and vertical TopMetal1 straps, which are the block's supply pins, and
+Metal5 straps cross each memory's Metal4 supply pins. TopMetal2 is left to
+the chip. Macros are placed in R0 or MX only. The keep-out of 250 x 250 um at
+the southwest corner holds no cells, no signal routing and no supply straps.
+No cells stand in the spine beside tiles 3 and 7, because every net between
+the classifier band and the rest of the die crosses the spine there.
 
 Outline
 ~~~~~~~
 
 The outline follows from the placed cell area at 62% utilization of the area
-left after macros, halos and the keep-out. It was frozen at RTL freeze from
-the first full pass of the layout flow, in which the placed cells (without
-fill) covered 1,296,819 um2. The floorplan script derives it as follows.
+left after macros, halos and the keep-out, at the hand-off sheet's aspect
+ratio of about 1.3 to 1. The placed area was frozen at RTL freeze from the
+first full pass of the layout flow, in which the placed cells (without fill)
+covered 1,296,819 um2, and the die area of that pass (3,663,300 um2) is the
+most that any later outline may take. The floorplan script derives the
+outline as follows.
 
 .. list-table::
    :header-rows: 1
@@ -249,26 +293,26 @@ fill) covered 1,296,819 um2. The floorplan script derives it as follows.
      - 62,500 um2
    * - Core area
      - 3,558,457 um2
-   * - Width set by the memory columns
-     - 2,385.6 um
-   * - Core outline, heights snapped to rows
-     - 2,385.6 x 1,500.66 um
+   * - Core width at an aspect ratio of 1.3, snapped to sites
+     - 2,150.88 um
+   * - Core height, bands snapped to rows
+     - 1,659.42 um
    * - Die, with margins for the pins
-     - 2,404.8 x 1,523.34 um (3.663 mm2)
+     - 2,170.08 x 1,682.10 um (3,650,292 um2, aspect 1.290)
 
-The memory columns fix the width. The west strip of 616.8 um holds a record
-bank, two coefficient memories of 784.48 um stand side by side with the spine
-of 80 um between them, and an east strip of about 100 um takes the result
-queue and the east spill. At 62% the height then comes to 1,500.66 um, an
-aspect ratio of 1.59. The hand-off sheet asks for about 1.3 to 1, but the
-design measures about 58,000 synthesized and 72,300 placed cells against the
-plan's estimate of 96,000, so an outline of 1.3 to 1 would leave utilization
-near 45%. The utilization target is kept, and the aspect ratio is listed as
-open. The band heights follow from the same script: 325.08 um for each lane
-band and 86.94 um for the classifier band.
+Across the core, the west strip is 240.48 um, just enough for the baseline
+bank's halo to clear the keep-out, and the two columns of 784.48 um stand
+with their outer halos and a spine of 120 um between them. That leaves an
+east strip of 201.44 um. Up each column, the memories, back gaps and halos
+take 895.48 um. The classifier band takes the classifier, merge and result
+queue at 62% over the width east of the west strip (79.38 um), the north
+band takes the sequencer, ingest and register port over the full width
+(41.96 um), and the two lane bands share the rest (321.30 um each).
 
-With the outline frozen, the placed utilization is 61.5%. From here on the
-outline never grows.
+In an earlier outline the record banks stood in the west strip, which then
+had to be 616.8 um wide, and the core came to 2,385.6 x 1,500.66 um, an
+aspect ratio of 1.59. Moving the banks to the top of the spine, where the
+sequencer reads them, removed that constraint.
 
 RTL freeze
 ----------

@@ -83,38 +83,47 @@ set keepout_area [expr {$keepout_size * $keepout_size}]
 set core_area [expr {$free_area + $macro_area + $halo_area + $keepout_area}]
 
 # Fit the columns, the spine and the strips across
-# The memory columns set the least width. Where that is wider than the aspect ratio asks, the height follows
-# from the area, so that the free area stays as the utilization target gives it.
-set least_west_strip [expr {$record_width + 2 * $macro_halo}]
-set least_east_strip 100.0
-set least_width [expr {$least_west_strip + 2 * $coefficient_width + 2 * $macro_halo + $spine_width + $least_east_strip}]
-set core_width [snap [expr {max(sqrt($core_area * $aspect_ratio), $least_width)}] $site_width]
-set side_strips [expr {$core_width - 2 * $coefficient_width - 2 * $macro_halo - $spine_width}]
-set west_strip [snap [expr {max($least_west_strip, $side_strips / 2)}] $site_width]
-set east_strip [expr {$side_strips - $west_strip}]
+# The outline takes the aspect ratio of the hand-off sheet. The west strip only has to clear the keep-out with
+# the baseline bank's halo, and the east strip takes the rest of the width.
+set margin_x [expr {20 * $site_width}]
+set margin_y [expr {3 * $row_height}]
+set core_width [snap [expr {sqrt($core_area * $aspect_ratio)}] $site_width]
+set west_strip [snap [expr {$keepout_size - $margin_x}] $site_width]
+set east_strip [expr {$core_width - $west_strip - 2 * $coefficient_width - 2 * $macro_halo - $spine_width}]
+if {$east_strip < $least_east_strip} {
+    error [format "floorplan: an east strip of %.2f um leaves no room for the result queue" $east_strip]
+}
+
+# Size the bands from the units that stand in them
+proc band_area {units} {
+    global unit_area layout_growth target_utilization
+    set area 0.0
+    foreach unit $units {
+        if {[dict exists $unit_area $unit]} {
+            set area [expr {$area + [dict get $unit_area $unit] * $layout_growth / $target_utilization}]
+        }
+    }
+    return $area
+}
+set class_band [snap [expr {max($least_band, [band_area {u_classifier u_peak_merge u_result_queue}] / ($core_width - $west_strip))}] $row_height]
+set north_band [snap [expr {max($least_band, [band_area {u_sequencer u_ingest u_register_port}] / $core_width)}] $row_height]
 
 # Stack the memories and bands up the columns
-set class_units {u_classifier u_peak_merge u_result_queue}
-set class_area 0.0
-foreach unit $class_units {
-    if {[dict exists $unit_area $unit]} {
-        set class_area [expr {$class_area + [dict get $unit_area $unit] * $layout_growth}]
-    }
-}
-set class_band [snap [expr {max(40.0, $class_area / $target_utilization / ($core_width - $west_strip))}] $row_height]
-set fixed_height [expr {$baseline_height + 4 * $coefficient_height + $back_gap + 8 * $macro_halo}]
+# From the foot: baseline bank, classifier band, tile row 3, lane band 1, tile rows 2 and 1 back to back, lane
+# band 0, tile row 0 and the record bank back to back, and the north band.
+set fixed_height [expr {$baseline_height + 4 * $coefficient_height + $record_height + 2 * $back_gap + 8 * $macro_halo}]
 set core_height [expr {$core_area / $core_width}]
-set lane_band [snap [expr {max(40.0, ($core_height - $fixed_height - $class_band) / 2)}] $row_height]
-set core_height [snap [expr {$fixed_height + $class_band + 2 * $lane_band}] $row_height]
+set lane_band [snap [expr {($core_height - $fixed_height - $class_band - $north_band) / 2}] $row_height]
+set core_height [snap [expr {$fixed_height + $class_band + 2 * $lane_band + $north_band}] $row_height]
+set north_band [expr {$core_height - $fixed_height - $class_band - 2 * $lane_band}]
 
 puts [format "floorplan: cells %.0f um2, scan growth %.0f um2, placed estimate %.0f um2" $cell_area $scan_growth $placed_area]
 puts [format "floorplan: free %.0f + macros %.0f + halos %.0f + keep-out %.0f = %.0f um2" $free_area $macro_area $halo_area $keepout_area $core_area]
-puts [format "floorplan: core %.2f x %.2f um (%.3f mm2), west strip %.2f, east strip %.2f, lane bands %.2f, classifier band %.2f" \
-    $core_width $core_height [expr {$core_width * $core_height / 1e6}] $west_strip $east_strip $lane_band $class_band]
+puts [format "floorplan: core %.2f x %.2f um (%.3f mm2, aspect %.3f), west strip %.2f, east strip %.2f, spine %.2f" \
+    $core_width $core_height [expr {$core_width * $core_height / 1e6}] [expr {$core_width / $core_height}] $west_strip $east_strip $spine_width]
+puts [format "floorplan: lane bands %.2f, classifier band %.2f, north band %.2f" $lane_band $class_band $north_band]
 
 # Make the die and rows, leaving a margin for the pins
-set margin_x [expr {20 * $site_width}]
-set margin_y [expr {3 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 # Leave the keep-out corner out of the core, so it gets no rows
@@ -160,16 +169,15 @@ foreach inst $baseline_macros x [list $west_column $east_column] {
     place_macro -macro_name [$inst getName] -location [list $x $baseline_y] -orientation MX -exact
 }
 
-# Place the record banks above the keep-out, pins facing the ingest between them
-# The gap also takes the digitizer pins, so it is never below 100 um.
-set ingest_area [expr {[dict exists $unit_area u_ingest] ? [dict get $unit_area u_ingest] * $layout_growth : 0.0}]
-set ingest_gap [snap [expr {max(100.0, $ingest_area / $target_utilization / $west_strip)}] $row_height]
-set record_a_y [expr {$margin_y + [snap [expr {$keepout_size - $margin_y + $macro_halo}] $row_height]}]
-set record_b_y [expr {$record_a_y + $record_height + 2 * $macro_halo + $ingest_gap}]
-set record_x [expr {$margin_x + $macro_halo}]
+# Place the record banks at the north ends of the columns, beside the spine
+# The sequencer reads them at the top of the spine, where the sample broadcast starts, and their pins face the
+# north band, which the ingest's bank writes cross from the west edge.
+set record_y [expr {$c0_y + $coefficient_height + $back_gap}]
+set record_a_x [expr {$west_column + $coefficient_width - $record_width}]
+set record_b_x $east_column
 lassign $record_macros record_a record_b
-place_macro -macro_name [$record_a getName] -location [list $record_x $record_a_y] -orientation MX -exact
-place_macro -macro_name [$record_b getName] -location [list $record_x $record_b_y] -orientation R0 -exact
+place_macro -macro_name [$record_a getName] -location [list $record_a_x $record_y] -orientation MX -exact
+place_macro -macro_name [$record_b getName] -location [list $record_b_x $record_y] -orientation MX -exact
 
 foreach inst [concat $coefficient_macros $record_macros $baseline_macros] {
     $inst setPlacementStatus FIRM
@@ -194,13 +202,9 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
     odb::dbObstruction_create $block [[$db getTech] findLayer $layer] 0 0 $keepout_edge $keepout_edge
 }
 
-# Keep cells out of two routing throats
-# Lanes placed in the corner under the lower record bank reach their memory only through the gap beside the
-# bank, and cells in the spine beside the lowest coefficient pair take the tracks that every net between the
-# classifier band and the rest of the die must cross. Global routing overflowed at both places.
-set record_right [expr {round(($record_x + $record_width + $macro_halo) * $dbu)}]
-set record_foot [expr {round(($record_a_y - $macro_halo) * $dbu)}]
-odb::dbBlockage_create $block $keepout_edge 0 $record_right $record_foot
+# Keep cells out of the routing throat beside the lowest coefficient pair
+# Every net between the classifier band and the rest of the die crosses the spine there, because Metal2 and
+# Metal4 cannot cross a memory. Global routing overflowed there when cells took its tracks.
 set throat_left [expr {round(($west_column + $coefficient_width) * $dbu)}]
 set throat_right [expr {round($east_column * $dbu)}]
 set throat_bottom [expr {round(($c3_y - $macro_halo) * $dbu)}]
@@ -211,11 +215,13 @@ odb::dbBlockage_create $block $throat_left $throat_bottom $throat_right $throat_
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Place the pins on their edges
-set record_a_top [expr {$record_a_y + $record_height + $macro_halo}]
+# The digitizer pins take the upper west edge beside the ingest, well clear of the keep-out, and the register
+# pins the north edge over the west strip, where the register port stands.
+set record_top [expr {$record_y + $record_height + $macro_halo}]
 set spine_x [expr {$west_column + $coefficient_width}]
-set_io_pin_constraint -pin_names [get_ports $west_pins] -region [format "left:%.2f-%.2f" $record_a_top [expr {$record_b_y - $macro_halo}]]
+set_io_pin_constraint -pin_names [get_ports $west_pins] -region [format "left:%.2f-%.2f" [expr {$c0_y + $macro_halo}] [expr {$core_top - $pin_margin}]]
 set_io_pin_constraint -pin_names [get_ports $east_pins] -region [format "right:%.2f-%.2f" $baseline_y [expr {$c3_y - $macro_halo}]]
-set_io_pin_constraint -pin_names [get_ports reg_*] -region [format "top:%.2f-%.2f" $margin_x [expr {$margin_x + $west_strip}]]
+set_io_pin_constraint -pin_names [get_ports reg_*] -region [format "top:%.2f-%.2f" $margin_x $record_a_x]
 set_io_pin_constraint -pin_names [get_ports {clk_* rst_* scan_*}] -region [format "top:%.2f-%.2f" $spine_x [expr {$spine_x + $spine_width}]]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -exclude bottom:*
 

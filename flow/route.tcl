@@ -25,9 +25,32 @@ foreach {layer share} $layer_adjustments {
 }
 
 # Route globally and judge congestion and timing there
+# The router writes the congestion report only where overflow is left, so an earlier run's report goes first.
+file delete $build_dir/route_congestion.rpt
 global_route -congestion_report_file $build_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_scenes $summary "global route"
+
+# Sum the overflow of the congestion report
+set overflow_tracks 0
+set overflow_edges 0
+if {[file exists $build_dir/route_congestion.rpt]} {
+    set report [open $build_dir/route_congestion.rpt]
+    foreach {match used} [regexp -all -inline {congestion:(\d+)} [read $report]] {
+        incr overflow_tracks $used
+        incr overflow_edges
+    }
+    close $report
+}
+puts $summary [format "%-16s overflow %d tracks on %d edges" "global route" $overflow_tracks $overflow_edges]
+flush $summary
+
+# Stop before detailed routing while global routing overflows
+if {$overflow_tracks > 0 && $stop_on_overflow} {
+    puts "route: global route overflow $overflow_tracks tracks on $overflow_edges edges, see $build_dir/route_congestion.rpt"
+    write_db $build_dir/global_route.odb
+    error "route: global routing overflows, so detailed routing is not started"
+}
 
 # Repair slew, load and timing on the global routes
 global_route -start_incremental

@@ -14,7 +14,10 @@ set aspect_ratio 1.3
 set keepout_size 250.0
 set macro_halo 10.0
 set back_gap 15.12
-set spine_width 80.0
+# The spine was 80 um until global routing overflowed it beside the lowest coefficient pair
+set spine_width 120.0
+set least_east_strip 100.0
+set least_band 40.0
 set pin_margin 10.0
 set macro_orientations {R0 MX}
 
@@ -76,6 +79,8 @@ set cap_margin 20
 # These shares of each layer are held back for the detailed router. Larger ones on Metal2 and Metal3
 # overflowed the spine beside the lowest memories.
 set layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+# Detailed routing starts only from a global route without overflow
+set stop_on_overflow 1
 
 # Antennas and detailed routing
 set antenna_diode sg13g2_antennanp
