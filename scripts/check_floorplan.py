@@ -21,6 +21,8 @@ LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "T
 POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
 ROUTE_START = re.compile(r"\s(?:ROUTED|NEW|FIXED|COVER|SHIELD)\s+")
 POINT_OR_VIA = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)(?:\s+([A-Za-z_][\w\[\]]*))?")
+# Width over height of the die, from the hand-off sheet's outline of about 1.3 to 1
+ASPECT_RANGE = (1.25, 1.35)
 
 
 def read_settings(path):
@@ -148,6 +150,22 @@ def route_boxes(text, half_width):
     return boxes
 
 
+def row_outline(rows, sizes, dbu):
+    """The box that the placement rows cover, in um, or None without rows."""
+    boxes = []
+    for row in rows:
+        site = sizes.get(row[2], (0.48, 3.78))
+        x, y = float(row[3]) / dbu, float(row[4]) / dbu
+        across, up = int(row[row.index("DO") + 1]), int(row[row.index("BY") + 1])
+        step = row[row.index("STEP") + 1:row.index("STEP") + 3] if "STEP" in row else ["0", "0"]
+        step_x, step_y = float(step[0]) / dbu or site[0], float(step[1]) / dbu or site[1]
+        boxes.append((x, y, x + (across - 1) * step_x + site[0], y + (up - 1) * step_y + site[1]))
+    if not boxes:
+        return None
+    return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+
 def overlaps(box, area):
     return box[0] < area[2] and box[2] > area[0] and box[1] < area[3] and box[3] > area[1]
 
@@ -262,6 +280,15 @@ def main():
     checker.result("utilization", utilization <= target,
                    f"{100 * utilization:.1f}% of {row_area:.0f} um2 free rows, target {100 * target:.0f}%, "
                    f"leaving {100 * (target - utilization):.1f} points for tree, hold and repair cells")
+
+    # Outline aspect
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    aspect = die_width / die_height if die_height > 0 else 0.0
+    core = row_outline(design["rows"], sizes, dbu)
+    core_text = (f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, aspect {(core[2] - core[0]) / (core[3] - core[1]):.3f}"
+                 if core else "no rows, so no core outline")
+    checker.result("outline aspect", ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1] and core is not None,
+                   f"die {die_width:.2f} x {die_height:.2f} um, aspect {aspect:.3f} against {ASPECT_RANGE[0]} to {ASPECT_RANGE[1]}, {core_text}")
 
     # Nothing of the block in the keep-out
     inside = []
