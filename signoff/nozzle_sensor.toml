@@ -72,3 +72,24 @@ reason = "read data held by the core, loaded into reg_rdata only behind the sync
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock domain"
+
+[[fault]]
+name = "memory_in_keepout"
+build = "python3 tests/faults/floorplan_fault.py memory build/flow/placed.def"
+command = "python3 scripts/check_floorplan.py build/flow/placed.def"
+says = "FAIL keep-out cells"
+needs = ["build/flow/placed.def"]
+
+[[fault]]
+name = "pin_on_wrong_edge"
+build = "python3 tests/faults/floorplan_fault.py pin build/flow/placed.def"
+command = "python3 scripts/check_floorplan.py build/flow/placed.def"
+says = "FAIL pin sides"
+needs = ["build/flow/placed.def"]
+
+[[fault]]
+name = "outline_too_square"
+build = "python3 tests/faults/floorplan_fault.py aspect build/flow/placed.def"
+command = "python3 scripts/check_floorplan.py build/flow/placed.def"
+says = "FAIL outline aspect"
+needs = ["build/flow/placed.def"]
