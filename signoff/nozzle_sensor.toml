@@ -93,3 +93,28 @@ build = "python3 tests/faults/floorplan_fault.py aspect build/flow/placed.def"
 command = "python3 scripts/check_floorplan.py build/flow/placed.def"
 says = "FAIL outline aspect"
 needs = ["build/flow/placed.def"]
+[[fault]]
+name = "router_short"
+build = "python3 tests/faults/router_marker.py build/flow"
+command = "python3 scripts/check_flow.py build/flow"
+says = "FAIL router DRC markers"
+
+[[fault]]
+name = "lane_gates_bypassed"
+build = "python3 tests/faults/bypass_gates.py build/flow/nozzle_sensor.v"
+command = "python3 scripts/gating_share.py build/flow/nozzle_sensor.v"
+says = "gating: FAIL"
+needs = ["build/flow/nozzle_sensor.v"]
+
+[[fault]]
+name = "scan_chain_cut"
+build = "make build/checks/layout/final.v && python3 tests/faults/cut_chain.py build/checks/layout/final.v"
+command = "make scan-shift"
+says = "the one never reached scan_out"
+needs = ["build/flow/final.def"]
+
+[[fault]]
+name = "reg_ack_without_reset"
+patch = "tests/faults/reg_ack_reset.patch"
+command = "make four-state-rtl"
+says = "reg_ack is x after reset"

@@ -109,7 +109,7 @@ does not contain.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | Self-checking top-level testbench |
 | `model/` | Reference model and the generator of `tests/cases/` |
-| `tests/` | Test cases, four-state and scan-shift benches |
+| `tests/` | Test cases, four-state and scan-shift benches, and the faults that sign-off plants in the own checks (`tests/faults/`) |
 | `constraints/` | SDC by mode, clock and interface |
 | `flow/` | Layout scripts and make rules, one script per stage |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
