@@ -108,14 +108,27 @@ proc band_area {units} {
 set class_band [snap [expr {max($least_band, [band_area {u_classifier u_peak_merge u_result_queue}] / ($core_width - $west_strip))}] $row_height]
 set north_band [snap [expr {max($least_band, [band_area {u_sequencer u_ingest u_register_port}] / $core_width)}] $row_height]
 
-# Stack the memories and bands up the columns
+# Stack the memories and bands up the columns in whole rows
 # From the foot: baseline bank, classifier band, tile row 3, lane band 1, tile rows 2 and 1 back to back, lane
-# band 0, tile row 0 and the record bank back to back, and the north band.
-set fixed_height [expr {$baseline_height + 4 * $coefficient_height + $record_height + 2 * $back_gap + 8 * $macro_halo}]
-set core_height [expr {$core_area / $core_width}]
-set lane_band [snap [expr {($core_height - $fixed_height - $class_band - $north_band) / 2}] $row_height]
-set core_height [snap [expr {$fixed_height + $class_band + 2 * $lane_band + $north_band}] $row_height]
-set north_band [expr {$core_height - $fixed_height - $class_band - 2 * $lane_band}]
+# band 0, tile row 0 and the record bank back to back, and the north band. Each group of memories with its halos
+# takes whole rows, so that every band starts and ends on a row boundary and loses no row to a halo.
+proc rows_of {height} {
+    global row_height
+    expr {int(ceil($height / $row_height - 1e-9))}
+}
+set baseline_rows [rows_of [expr {$baseline_height + 2 * $macro_halo}]]
+set single_rows [rows_of [expr {$coefficient_height + 2 * $macro_halo}]]
+set pair_rows [rows_of [expr {2 * $coefficient_height + $back_gap + 2 * $macro_halo}]]
+set record_pair_rows [rows_of [expr {$coefficient_height + $record_height + $back_gap + 2 * $macro_halo}]]
+set class_rows [rows_of $class_band]
+set north_rows [rows_of $north_band]
+set fixed_rows [expr {$baseline_rows + $single_rows + $pair_rows + $record_pair_rows}]
+set lane_rows [expr {int(ceil(([rows_of [expr {$core_area / $core_width}]] - $fixed_rows - $class_rows - $north_rows) / 2.0))}]
+set core_rows [expr {$fixed_rows + $class_rows + 2 * $lane_rows + $north_rows}]
+set core_height [expr {$core_rows * $row_height}]
+set lane_band [expr {$lane_rows * $row_height}]
+set class_band [expr {$class_rows * $row_height}]
+set north_band [expr {$north_rows * $row_height}]
 
 puts [format "floorplan: cells %.0f um2, scan growth %.0f um2, placed estimate %.0f um2" $cell_area $scan_growth $placed_area]
 puts [format "floorplan: free %.0f + macros %.0f + halos %.0f + keep-out %.0f = %.0f um2" $free_area $macro_area $halo_area $keepout_area $core_area]
@@ -148,11 +161,12 @@ set_routing_layers -signal $signal_layers
 # A pair's pins face the band of 16 lanes between them, and the backs of neighbouring pairs meet at the back gap.
 set west_column [expr {$margin_x + $west_strip + $macro_halo}]
 set east_column [expr {$west_column + $coefficient_width + $spine_width}]
-set baseline_y [expr {$margin_y + $macro_halo}]
-set c3_y [expr {$baseline_y + $baseline_height + 2 * $macro_halo + $class_band}]
-set c2_y [expr {$c3_y + $coefficient_height + 2 * $macro_halo + $lane_band}]
+# Each group's halos end on the row boundaries of the bands beside it.
+set baseline_y [expr {$margin_y + $baseline_rows * $row_height - $macro_halo - $baseline_height}]
+set c3_y [expr {$margin_y + ($baseline_rows + $class_rows) * $row_height + $macro_halo}]
+set c2_y [expr {$margin_y + ($baseline_rows + $class_rows + $single_rows + $lane_rows) * $row_height + $macro_halo}]
 set c1_y [expr {$c2_y + $coefficient_height + $back_gap}]
-set c0_y [expr {$c1_y + $coefficient_height + 2 * $macro_halo + $lane_band}]
+set c0_y [expr {$margin_y + ($baseline_rows + $class_rows + $single_rows + 2 * $lane_rows + $pair_rows) * $row_height + $macro_halo}]
 set tile_rows [list [list $c0_y R0] [list $c1_y MX] [list $c2_y R0] [list $c3_y MX]]
 
 foreach inst $coefficient_macros {

@@ -13,7 +13,8 @@ set frozen_placed_area 1296819.0
 set aspect_ratio 1.3
 set keepout_size 250.0
 set macro_halo 10.0
-set back_gap 15.12
+# Two memories back to back with their halos then take exactly 72 rows
+set back_gap 14.60
 # The spine was 80 um until global routing overflowed it beside the lowest coefficient pair
 set spine_width 120.0
 set least_east_strip 100.0
