@@ -3,7 +3,9 @@ Design review
 
 The implementation plan was reviewed against the partition hand-off sheet
 before any RTL was written, by working concrete cases through it. A second
-reading of the plan added cases D1 to D5. Each row gives the failing case, its
+reading of the plan added cases D1 to D5, and a review of the revised
+floorplan (record banks at the top of the spine, outline of 1.3 to 1) added
+cases F1 to F5. Each row gives the failing case, its
 severity, the fix now in the specification or the plan, and the testbench run
 or flow run that covers it. Testbench runs are named by their plusargs, and
 flow figures come from the runs recorded under ``runs/``.
@@ -155,3 +157,55 @@ flow figures come from the runs recorded under ``runs/``.
      - The held fields have no reset and load only while the request level
        and the synchronized done are both low.
      - ``+test=reset_reg``
+   * - F1
+     - The clock pins lie on the north edge over the spine, and the result
+       queue at the far southeast corner, about 2.4 mm away. At 0.15 ns per
+       100 um of clock wire the insertion delay reaches about 4 ns, which
+       leaves the result outputs 0.41 ns short of their 3.1 ns budget.
+     - medium
+     - No change. The built tree has a ``clk_core`` insertion delay of 1.50
+       to 1.81 ns at the slow corner, far inside the 3.67 ns that the result
+       budget allows. The plan keeps the option of moving the result
+       registers up the east strip.
+     - Final clock report of the layout flow; port budgets in sign-off's
+       slack check
+   * - F2
+     - Lanes and tile logic together need more than the lane bands and the
+       spill strips hold at 62%, and the east strip is 19% narrower than the
+       west one, so the east column could reach about 67% local density at
+       the pins of tiles 4 to 7.
+     - medium
+     - No change to the floorplan. The placer balances the columns across
+       the spine. At placement the west column stands at 62.6% and the east
+       column at 62.1% of their free rows, and global routing ends without
+       overflow.
+     - Placement density by region of the revised floorplan; global route
+       overflow in the route stage
+   * - F3
+     - The bands were snapped to rows in height but not in position, so the
+       halos cut one row from each lane band and from the classifier band,
+       about 19,000 um2 of rows.
+     - low
+     - Each memory group with its halos now takes whole rows, with a back
+       gap of 14.60 um, so the lane bands hold 85 rows and the classifier
+       band 21 within the same outline.
+     - Floorplan stage report; floorplan check (utilization)
+   * - F4
+     - The register file has no place in the plan. In the north band with
+       the sequencer, ingest and register port, that band could reach 65 to
+       79% density.
+     - low
+     - No change. The placer puts the register file between the register
+       port and the spine by its connections. The north band stands at 32.5%
+       density at placement.
+     - Placement density by region of the revised floorplan
+   * - F5
+     - The keep-out is stated in die coordinates, but the outline's core
+       area subtracts all 62,500 um2 of it, although only 57,374 um2 lies in
+       the core.
+     - low
+     - No change to the outline. The subtraction leaves the free area
+       5,126 um2 (0.25%) smaller than it could be, which errs towards a lower
+       utilization. The plan states the keep-out in die coordinates, and the
+       floorplan check uses the same box.
+     - Floorplan check (keep-out cells, pins, wires and straps)

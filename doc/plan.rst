@@ -235,7 +235,7 @@ leave on the east edge.
 
 The coefficient memories stand in two columns, tiles 0 to 3 in the west and
 4 to 7 in the east, as facing pairs. Each pair's pins face one band of 16
-lanes, and the backs of neighbouring pairs meet across a gap of 15.12 um.
+lanes, and the backs of neighbouring pairs meet across a gap of 14.60 um.
 The spine between the columns carries the clock trunk, the sample and
 address copies, the lane enables, the template write data and the merge
 registers. Metal2 and Metal4 cannot cross a memory, so every north-south
@@ -303,11 +303,19 @@ outline as follows.
 Across the core, the west strip is 240.48 um, just enough for the baseline
 bank's halo to clear the keep-out, and the two columns of 784.48 um stand
 with their outer halos and a spine of 120 um between them. That leaves an
-east strip of 201.44 um. Up each column, the memories, back gaps and halos
-take 895.48 um. The classifier band takes the classifier, merge and result
-queue at 62% over the width east of the west strip (79.38 um), the north
-band takes the sequencer, ingest and register port over the full width
-(41.96 um), and the two lane bands share the rest (321.30 um each).
+east strip of 201.44 um. Up each column, every group of memories with its
+halos takes whole rows of 3.78 um, so that no band loses a row to a halo: the
+baseline bank 56 rows, tile row 3 37 rows, and each pair of memories back to
+back 72 rows, which the back gap of 14.60 um makes exact. The classifier band
+takes the classifier, merge and result queue at 62% over the width east of
+the west strip (21 rows, 79.38 um), the north band takes the sequencer,
+ingest and register port over the full width (11 rows, 41.58 um), and the
+two lane bands share the rest (85 rows, 321.30 um each), 439 rows in all.
+
+The keep-out is a box of 250 x 250 um in die coordinates, since the monitor
+it leaves room for is the chip's. The outline subtracts all of it, although
+57,374 um2 of it lies in the core, which errs towards a lower utilization by
+0.25%.
 
 In an earlier outline the record banks stood in the west strip, which then
 had to be 616.8 um wide, and the core came to 2,385.6 x 1,500.66 um, an

@@ -32,7 +32,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place report placed-def picture check-floorplan
+.PHONY: synth floorplan pdn place report placed-def picture floorplan-picture check-floorplan
 
 synth:
 	@test -f design.json || { echo "synth: design.json is missing"; exit 1; }
@@ -61,6 +61,10 @@ check-floorplan: place
 picture: place
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 	@echo "picture: runs/placed.png"
+
+# Floorplan picture at a readable scale, with the memories, keep-out and pin edges
+floorplan-picture: place
+	klayout -zz -r flow/floorplan_picture.py -rd def_file=$(FLOW_DIR)/placed.def -rd picture=runs/floorplan.png
 
 # Clock tree, routing, ECO and final views
 
