@@ -121,6 +121,76 @@ proc has_reset {inst} {
     return 1
 }
 
+# The flop that the first stage of a synchronizer feeds, or "" where it feeds none or several
+proc second_stage {inst domains} {
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "D" && [dict exists $domains [$iterm getInst]]} {
+            lappend found [$iterm getInst]
+        }
+    }
+    expr {[llength $found] == 1 ? [lindex $found 0] : ""}
+}
+
+# Put each synchronizer's second stage right behind its first stage in the chains
+# The first stage must feed its second stage and nothing else, so the chain may only go on from it into that
+# same flop. A second stage that fell into another chain trades places there with a flop of its own clock.
+proc keep_synchronizer_pairs {chains domains} {
+    set moved 0
+    for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+        foreach first [lindex $chains $chain] {
+            if {![first_stage $first $domains]} continue
+            set second [second_stage $first $domains]
+            if {$second eq "" || [first_stage $second $domains]} continue
+            set order [lindex $chains $chain]
+            set at [lsearch -exact $order $second]
+            if {$at < 0} {
+                # Fetch the second stage from its chain and send back a flop of its clock that is no stage
+                for {set other 0} {$other < [llength $chains]} {incr other} {
+                    set found [lsearch -exact [lindex $chains $other] $second]
+                    if {$found >= 0} break
+                }
+                set swap ""
+                foreach candidate $order {
+                    if {$candidate ne $first && [dict get $domains $candidate] eq [dict get $domains $second]
+                        && ![first_stage $candidate $domains]
+                        && [lsearch -exact [lindex $chains $other] [second_stage $candidate $domains]] < 0} {
+                        set swap $candidate
+                        break
+                    }
+                }
+                if {$swap eq ""} {
+                    error "scan: no flop of [dict get $domains $second] to trade for [$second getName]"
+                }
+                lset chains $other [lreplace [lindex $chains $other] $found $found $swap]
+                set order [lreplace $order [lsearch -exact $order $swap] [lsearch -exact $order $swap]]
+            } else {
+                set order [lreplace $order $at $at]
+            }
+            set order [linsert $order [expr {[lsearch -exact $order $first] + 1}] $second]
+            lset chains $chain $order
+            incr moved
+        }
+    }
+    puts "scan: $moved synchronizer second stages placed behind their first stages"
+
+    # Check every first stage, and that no chain ends on one
+    foreach order $chains {
+        foreach first $order next [lrange $order 1 end] {
+            if {![first_stage $first $domains]} continue
+            set second [second_stage $first $domains]
+            if {$next eq "" || ($second ne "" && $next ne $second)} {
+                error "scan: the chain goes on from the synchronizer stage [$first getName] into [expr {$next eq "" ? "the scan output" : [$next getName]}]"
+            }
+        }
+    }
+    return $chains
+}
+
 proc stitch_scan_chains {} {
     global scan_twins scan_chains lockup_latch
     set db [ord::get_db]
@@ -181,6 +251,7 @@ proc stitch_scan_chains {} {
         }
         lappend chains $order
     }
+    set chains [keep_synchronizer_pairs $chains $domains]
 
     # Wire each chain from its scan input to its scan output
     set latch_master [$db findMaster $lockup_latch]
