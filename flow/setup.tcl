@@ -77,7 +77,12 @@ if {[info exists timing_scenes] && $timing_scenes} {
 }
 
 # Set wire parasitics, and the layers once tracks exist
+# The platform gives the vias a tenth of the technology LEF's resistance, which sign-off's extraction takes,
+# so the LEF's values are set over it.
 source $platform/setRC.tcl
+foreach {via resistance} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    set_layer_rc -via $via -resistance [expr {$resistance / 1000.0}]
+}
 if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
     set_routing_layers -signal $signal_layers
 }
