@@ -1,7 +1,5 @@
-# Drivers, loads and derates
+# Loads and derates
 
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk_core clk_reg}]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.05 [all_outputs]
 
 # On-chip variation

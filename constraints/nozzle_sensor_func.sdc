@@ -7,6 +7,7 @@ set_case_analysis 0 [get_ports scan_mode]
 # Keep the flops on their functional data inputs
 set_case_analysis 0 [get_ports scan_en]
 
+source constraints/drivers.sdc
 source constraints/environment.sdc
 source constraints/ports_func.sdc
 source constraints/resets.sdc

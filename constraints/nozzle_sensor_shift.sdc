@@ -7,6 +7,7 @@ set_case_analysis 1 [get_ports scan_mode]
 # Select the scan inputs of every flop while shifting
 set_case_analysis 1 [get_ports scan_en]
 
+source constraints/drivers.sdc
 source constraints/environment.sdc
 source constraints/ports_shift.sdc
 source constraints/resets.sdc

@@ -4,7 +4,7 @@ include tools/tools.mk
 
 FLOW_DIR := build/flow
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC_FILES := $(filter-out constraints/views_func.sdc,$(wildcard constraints/*.sdc))
+SDC_FILES := $(filter-out constraints/views_%.sdc,$(wildcard constraints/*.sdc))
 LAYOUT_SCRIPTS := flow/settings.tcl flow/setup.tcl tools/layout_hooks.tcl
 
 # Run a stage only when the content of its inputs changed
