@@ -1,10 +1,10 @@
-# Partition views of one corner
+# Timing views of one mode and corner
 
 source flow/settings.tcl
 set views_dir build/views
+set mode $::env(VIEWS_MODE)
 set corner $::env(VIEWS_CORNER)
-set cell_view [lindex [dict get $corner_views $corner] 0]
-set macro_view [lindex [dict get $corner_views $corner] 1]
+lassign [dict get $corner_views $corner] cell_view macro_view
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
 
@@ -17,30 +17,23 @@ foreach macro $macros {
     read_liberty $kit/sg13g2_sram/lib/${macro}_$macro_view.lib
 }
 
-# Read the functional constraints without driving cells
+# Read the corner's parasitics, then the mode's constraints without driving cells
+# The port budgets then count from the clock arrivals on the extracted wires, as in sign-off. Read the
+# parasitics again afterwards, because an output load set after them is timed wrongly until they are.
+set spef $views_dir/${top}_$corner.spef
+read_spef $spef
 set ::clock_tree_built 1
-read_sdc constraints/views_func.sdc
-
-# Extract the routed wires with the platform's rules
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $views_dir/${top}_$corner.spef
-read_spef $views_dir/${top}_$corner.spef
-puts "views: $corner setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
+read_sdc constraints/views_$mode.sdc
+read_spef $spef
+puts "views: $mode $corner setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
 
 # Write the timing model
-write_timing_model -library_name ${top}_$cell_view -cell_name $top $views_dir/${top}_$cell_view.lib
-puts "views: wrote $views_dir/${top}_$cell_view.lib"
+set liberty $views_dir/${top}_${mode}_$cell_view.lib
+write_timing_model -library_name ${top}_${mode}_$cell_view -cell_name $top $liberty
+puts "views: wrote $liberty"
 
+# Write the mode's constraints as read, once
 if {$corner eq "slow"} {
-    # Write the block abstract
-    write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
-    puts "views: wrote $views_dir/$top.lef"
-
-    # Write each mode's full constraints, driving cells included
-    foreach {mode file} $mode_constraints {
-        read_sdc -mode $mode $file
-        set_mode $mode
-        write_sdc -no_timestamp $views_dir/${top}_$mode.sdc
-        puts "views: wrote $views_dir/${top}_$mode.sdc"
-    }
+    write_sdc -no_timestamp $views_dir/${top}_$mode.sdc
+    puts "views: wrote $views_dir/${top}_$mode.sdc"
 }
