@@ -72,3 +72,11 @@ reason = "read data held by the core, loaded into reg_rdata only behind the sync
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock domain"
+
+[[rebuilt]]
+committed = "views/nozzle_sensor.lef"
+built = "build/views/nozzle_sensor.lef"
+
+[[rebuilt]]
+committed = "views/nozzle_sensor_*.lib"
+built = "build/views/nozzle_sensor_*.lib"
