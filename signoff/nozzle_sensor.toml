@@ -80,3 +80,10 @@ built = "build/views/nozzle_sensor.lef"
 [[rebuilt]]
 committed = "views/nozzle_sensor_*.lib"
 built = "build/views/nozzle_sensor_*.lib"
+
+[[fault]]
+name = "views_shift_from_func"
+patch = "tests/faults/views_shift_from_func.patch"
+command = "make views"
+says = "scan_out[0] without clock-to-output"
+needs = ["build/flow/final.odb", "build/flow/final.def", "build/flow/final.gds", "build/flow/final.v"]
