@@ -86,7 +86,7 @@ The RTL is frozen, and the outline was frozen from the first full pass at
 |---|---|
 | `make test` | The test command of continuous integration: reference model self-test, `signoff` on lock, design, bench and mutants, the layout flow through detailed routing with its checks, the floorplan check, an early sign-off run on the placed design, and the equivalence proof of the routed netlist |
 | `make finish` | Layout through fill, final DEF and netlist, timing at both corners and GDS (`build/flow/`) |
-| `make views` | Hand-off views of the routed layout: LEF, Liberty at the slow and fast corners, netlist, GDS, SPEF and SDC (`build/views/`) |
+| `make views` | Hand-off views of the routed layout: LEF, Liberty of the functional and shift modes at the slow and fast corners, netlist, GDS, SPEF of both corners and each mode's SDC (`build/views/`). `make update-views` copies the LEF and Liberty to the committed `views/` folder |
 | `make sim` | Every testbench run on the RTL in the simulator |
 | `make power-check` | Idle, product-rate and full-load power from the routed database with the testbench's activity |
 | `make four-state`, `make four-state-layout`, `make scan-shift` | Four-state simulation of the control outputs after reset, and the scan shift simulation of the routed netlist |
