@@ -11,7 +11,8 @@ write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
 puts "views: wrote $views_dir/$top.lef"
 
 # Take each via's resistance from the technology LEF
-# The platform's wire settings leave a tenth of it in the database, and sign-off extracts with the LEF's values.
+# The platform's wire settings leave a tenth of it in the database on Via1 to TopVia2, and sign-off extracts
+# with the LEF's values.
 set lef [open $platform/lef/sg13g2_tech.lef]
 set tech_lef [read $lef]
 close $lef
