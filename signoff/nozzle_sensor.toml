@@ -73,6 +73,21 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock domain"
 
+[[rebuilt]]
+committed = "views/nozzle_sensor.lef"
+built = "build/views/nozzle_sensor.lef"
+
+[[rebuilt]]
+committed = "views/nozzle_sensor_*.lib"
+built = "build/views/nozzle_sensor_*.lib"
+
+[[fault]]
+name = "views_shift_from_func"
+patch = "tests/faults/views_shift_from_func.patch"
+command = "make views"
+says = "scan_out[0] without clock-to-output"
+needs = ["build/flow/final.odb", "build/flow/final.def", "build/flow/final.gds", "build/flow/final.v"]
+
 [[fault]]
 name = "memory_in_keepout"
 build = "python3 tests/faults/floorplan_fault.py memory build/flow/placed.def"
@@ -93,6 +108,7 @@ build = "python3 tests/faults/floorplan_fault.py aspect build/flow/placed.def"
 command = "python3 scripts/check_floorplan.py build/flow/placed.def"
 says = "FAIL outline aspect"
 needs = ["build/flow/placed.def"]
+
 [[fault]]
 name = "router_short"
 build = "python3 tests/faults/router_marker.py build/flow"
