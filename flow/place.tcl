@@ -4,12 +4,16 @@ source flow/settings.tcl
 set design_input $build_dir/pdn.odb
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/scan_enable.tcl
 
 # Spread the cells under timing, with room for the wires
 global_placement -timing_driven -routability_driven -routability_target_rc_metric $routability_target -density $place_density
 
 # Stitch the chains by location, once the flops have places
 stitch_scan_chains
+
+# Build scan_en as a tree down the spine, with a branch for each band and strip
+build_scan_enable_tree
 
 # Put a buffer behind every input and before every output, as sign-off asks of ports that switch
 buffer_ports

@@ -38,6 +38,12 @@ set scan_twins {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
+set scan_enable_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Size each scan_en buffer for a drive resistance times load under this (ns). On this kit that product is close
+# to the output slew, and the low value leaves room for the long wires of the trunk under the slew limit.
+set scan_enable_edge 0.5
+# Wire load per micron for that sizing (pF), the platform's estimate for signal wires
+set scan_enable_wire_cap 0.000173
 
 # Placement
 set place_density 0.70
