@@ -113,3 +113,34 @@ proc report_clock_tree {file scenes} {
     }
     close $report
 }
+
+# Walk scan_en from its port through the buffers of its tree
+# Returns the depth in buffers, each load with its own depth, the tree's nets and the widest fanout.
+proc scan_enable_tree {port} {
+    set depth 0
+    set loads {}
+    set tree_nets {}
+    set widest 0
+    set nets [list [get_nets -of_objects [get_ports $port]]]
+    while {[llength $nets] > 0} {
+        set next {}
+        foreach net $nets {
+            lappend tree_nets $net
+            set fanout [get_pins -of_objects $net -filter "direction == input"]
+            set widest [expr {max($widest, [llength $fanout])}]
+            foreach pin $fanout {
+                set cell [get_cells -of_objects $pin]
+                if {[regexp {^sg13g2_buf_} [get_property $cell ref_name]]} {
+                    lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+                } else {
+                    lappend loads $pin $depth
+                }
+            }
+        }
+        set nets $next
+        if {[llength $nets] > 0} {
+            incr depth
+        }
+    }
+    dict create depth $depth loads $loads nets $tree_nets widest $widest
+}

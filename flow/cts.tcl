@@ -5,6 +5,8 @@ set design_input $build_dir/placed.odb
 set timing_scenes 1
 source flow/setup.tcl
 source flow/clock_report.tcl
+source flow/scan.tcl
+source flow/scan_enable.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -110,33 +112,6 @@ foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1"] {
 }
 puts "cts: $mended small gated clocks given a buffer"
 
-# Check that scan_en reaches the flops through a buffer tree within the fanout limit
-set widest 0
-set levels 0
-set leaves 0
-set nets [list [get_nets -of_objects [get_ports $scan_enable_port]]]
-while {[llength $nets] > 0} {
-    incr levels
-    set next {}
-    foreach net $nets {
-        set loads [get_pins -of_objects $net -filter "direction == input"]
-        set widest [expr {max($widest, [llength $loads])}]
-        foreach load $loads {
-            set cell [get_cells -of_objects $load]
-            if {[regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]]} {
-                lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-            } else {
-                incr leaves
-            }
-        }
-    }
-    set nets $next
-}
-puts "cts: scan_en reaches $leaves pins through $levels levels, widest fanout $widest"
-if {$widest > $scan_enable_fanout} {
-    repair_design -case_ports
-}
-
 # Count port budgets from the built tree, then repair setup at the slow corner and hold at the fast one
 set ::clock_tree_built 1
 read_modes
@@ -148,6 +123,12 @@ foreach scene $scenes {
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Build the scan_en tree again, since the clock tree and its repair moved most clock gates
+build_scan_enable_tree
+set scan_enable [scan_enable_tree $scan_enable_port]
+puts "cts: scan_en reaches [expr {[llength [dict get $scan_enable loads]] / 2}] pins through [dict get $scan_enable depth] buffer levels, widest fanout [dict get $scan_enable widest]"
+
 detailed_placement
 check_placement -verbose
 

@@ -67,7 +67,7 @@ picture: place
 .PHONY: cts route layout-checks flow-ci eco final-def timing gds finish layout-picture equivalence
 
 cts: place
-	$(call stage,cts,$(FLOW_DIR)/place.stamp $(LAYOUT_SCRIPTS) flow/cts.tcl flow/clock_report.tcl $(SDC_FILES),$(call place_route,flow/cts.tcl,$(FLOW_DIR)/cts.log),$(FLOW_DIR)/cts.odb $(FLOW_DIR)/cts.def)
+	$(call stage,cts,$(FLOW_DIR)/place.stamp $(LAYOUT_SCRIPTS) flow/cts.tcl flow/clock_report.tcl flow/scan.tcl flow/scan_enable.tcl $(SDC_FILES),$(call place_route,flow/cts.tcl,$(FLOW_DIR)/cts.log),$(FLOW_DIR)/cts.odb $(FLOW_DIR)/cts.def)
 
 route: cts
 	$(call stage,route,$(FLOW_DIR)/cts.stamp $(LAYOUT_SCRIPTS) flow/route.tcl $(SDC_FILES),$(call place_route,flow/route.tcl,$(FLOW_DIR)/route.log),$(FLOW_DIR)/routed.odb $(FLOW_DIR)/routed.def)
