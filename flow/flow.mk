@@ -66,8 +66,15 @@ picture: place
 
 .PHONY: cts route layout-checks flow-ci eco final-def timing gds finish layout-picture equivalence
 
+# Check the scan_en tree at one corner a session, with its case analysis lifted: $(call report_scan_enable,STAGE,CORNER)
+report_scan_enable = SCAN_ENABLE_STAGE=$(1) SCAN_ENABLE_CORNER=$(2) \
+    $(call place_route,flow/scan_enable_report.tcl,$(FLOW_DIR)/scan_enable_$(1)_$(2).log) \
+    && grep -h "^scan_en:" $(FLOW_DIR)/scan_enable_$(1)_$(2).log \
+    || { tail -5 $(FLOW_DIR)/scan_enable_$(1)_$(2).log; false; }
+scan_enable_reports = $(foreach corner,slow fast,$(FLOW_DIR)/scan_enable_$(1)_$(corner).rpt)
+
 cts: place
-	$(call stage,cts,$(FLOW_DIR)/place.stamp $(LAYOUT_SCRIPTS) flow/cts.tcl flow/clock_report.tcl flow/scan.tcl flow/scan_enable.tcl $(SDC_FILES),$(call place_route,flow/cts.tcl,$(FLOW_DIR)/cts.log),$(FLOW_DIR)/cts.odb $(FLOW_DIR)/cts.def)
+	$(call stage,cts,$(FLOW_DIR)/place.stamp $(LAYOUT_SCRIPTS) flow/cts.tcl flow/clock_report.tcl flow/scan.tcl flow/scan_enable.tcl flow/scan_enable_report.tcl $(SDC_FILES),$(call place_route,flow/cts.tcl,$(FLOW_DIR)/cts.log) && { $(call report_scan_enable,cts,slow); } && { $(call report_scan_enable,cts,fast); },$(FLOW_DIR)/cts.odb $(FLOW_DIR)/cts.def $(call scan_enable_reports,cts))
 
 route: cts
 	$(call stage,route,$(FLOW_DIR)/cts.stamp $(LAYOUT_SCRIPTS) flow/route.tcl $(SDC_FILES),$(call place_route,flow/route.tcl,$(FLOW_DIR)/route.log),$(FLOW_DIR)/routed.odb $(FLOW_DIR)/routed.def)
@@ -89,7 +96,7 @@ final-def: eco
 	$(call stage,final,$(FLOW_DIR)/eco.stamp $(LAYOUT_SCRIPTS) flow/finish.tcl,$(call place_route,flow/finish.tcl,$(FLOW_DIR)/final.log),$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v)
 
 timing: final-def
-	$(call stage,timing,$(FLOW_DIR)/final.stamp $(LAYOUT_SCRIPTS) flow/timing.tcl flow/clock_report.tcl $(SDC_FILES),$(call place_route,flow/timing.tcl,$(FLOW_DIR)/timing.log),$(FLOW_DIR)/final_timing.rpt $(FLOW_DIR)/final.spef)
+	$(call stage,timing,$(FLOW_DIR)/final.stamp $(LAYOUT_SCRIPTS) flow/timing.tcl flow/clock_report.tcl flow/scan_enable_report.tcl $(SDC_FILES),$(call place_route,flow/timing.tcl,$(FLOW_DIR)/timing.log) && { $(call report_scan_enable,timing,slow); } && { $(call report_scan_enable,timing,fast); },$(FLOW_DIR)/final_timing.rpt $(FLOW_DIR)/final.spef $(call scan_enable_reports,timing))
 
 # Merge the kit's cell and memory layouts into the routed design
 # The memories' layouts hold empty filler cells of their own, which the merge lets pass.

@@ -19,7 +19,7 @@ if {[file extension $design_input] eq ".odb"} {
     }
 }
 
-# Read the slow corner, or every corner where the stage times modes and corners together
+# Read the slow corner or the one that the stage names, or every corner where the stage times modes and corners together
 if {[info exists timing_scenes] && $timing_scenes} {
     foreach {corner views} $corner_views {
         lassign $views cell_view macro_view
@@ -32,9 +32,13 @@ if {[info exists timing_scenes] && $timing_scenes} {
         }
     }
 } else {
-    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    if {![info exists timing_corner]} {
+        set timing_corner slow
+    }
+    lassign [dict get $corner_views $timing_corner] cell_view macro_view
+    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib
     foreach macro $macros {
-        read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+        read_liberty $kit/sg13g2_sram/lib/${macro}_$macro_view.lib
     }
 }
 
