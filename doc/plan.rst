@@ -203,6 +203,16 @@ by location after the first global placement. A lockup latch
 (``sg13g2_dllrq_1``) sits at each change of clock domain in a chain, and no
 chain ends on the first stage of a synchronizer.
 
+``scan_en`` drives the test enables of every flop and clock gate and the
+memory wrappers' disable logic through a buffer tree. Its trunk runs from the
+pin down the spine with one buffer at each band of rows, and each band and each
+side strip beside it has a branch with a fanout of eight or fewer. Placement
+builds the tree, and the clock tree stage builds it again after the clock gates
+have moved to their registers. Later repair leaves it as built. Because both
+modes hold ``scan_en`` constant, the tree is checked in separate sessions, one
+for each corner, with the shift mode's clocks and port budget but without the
+case analysis on ``scan_en``.
+
 Floorplan
 ---------
 
