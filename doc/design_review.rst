@@ -176,8 +176,8 @@ flow figures come from the runs recorded under ``runs/``.
        the pins of tiles 4 to 7.
      - medium
      - No change to the floorplan. The placer balances the columns across
-       the spine. At placement the west column stands at 62.6% and the east
-       column at 62.1% of their free rows, and global routing ends without
+       the spine. At placement the west column stands at 62.3% and the east
+       column at 61.4% of their free rows, and global routing ends without
        overflow.
      - Placement density by region of the revised floorplan; global route
        overflow in the route stage
@@ -196,7 +196,7 @@ flow figures come from the runs recorded under ``runs/``.
        79% density.
      - low
      - No change. The placer puts the register file between the register
-       port and the spine by its connections. The north band stands at 32.5%
+       port and the spine by its connections. The north band stands at 30.8%
        density at placement.
      - Placement density by region of the revised floorplan
    * - F5
