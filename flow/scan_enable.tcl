@@ -59,7 +59,8 @@ proc drive_items {name items {at ""}} {
     }
 
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    set net [odb::dbNet_create $block $name]
+    # A net may not share its buffer's name, which a Verilog netlist cannot hold
+    set net [odb::dbNet_create $block ${name}_out]
     [$buffer findITerm X] connect $net
     foreach item $items {
         [lindex $item 2] connect $net
