@@ -48,3 +48,22 @@ has a record beside this table.
      - 0 router, 0 deck
      - 1,292,116
      - 61.5%
+   * - `revised floorplan, first run <revised-floorplan.rst>`__ (d85dd9f)
+     - GDS; sign-off stopped at crossings
+     - +0.482
+     - 0
+     - +0.075
+     - 0
+     - 0 router
+     - 1,299,101
+     - 61.8%
+   * - `revised floorplan, row-aligned with the scan_en tree <revised-floorplan.rst>`__ (1a10389)
+     - GDS
+     - +0.150
+     - 0
+     - +0.072
+     - 0
+     - 0 router
+     - 1,295,623
+     - 61.1%
+
