@@ -35,9 +35,11 @@ early: placed-def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early build/flow/placed.def --out build/signoff/early
 
 # Full sign-off from a clean checkout, with the own checks
-signoff: final-def gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
-	$(MAKE) power-check four-state four-state-layout scan-shift gating-final
+# SIGNOFF_FLAGS=--release applies the release bars, and --record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+signoff: final-def gds views
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) power-check four-state four-state-layout scan-shift gating-final check-floorplan flow-ci
 
 clean:
 	rm -rf build/flow build/signoff build/checks
