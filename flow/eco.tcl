@@ -22,7 +22,7 @@ if {[info exists ::env(ECO_PARASITICS)]} {
 } else {
     extract_parasitics -ext_model_file $extraction_rules
     write_spef $build_dir/eco_before.spef
-    read_spef $build_dir/eco_before.spef
+    read_corner_parasitics $build_dir/eco_before.spef
 }
 puts "eco: parasitics $parasitics"
 
@@ -39,9 +39,6 @@ foreach scene $scenes {
 }
 
 # Repair in every case, since loads and slews inside the repair margins count too
-# The flow extracts with the kit's nominal rules, and sign-off's slow corner takes 12% more capacitance, so a
-# net at 95% of its limit here fails there. Hold short of the margin is mended too, since sign-off extracts the
-# fast corner with less capacitance.
 puts $summary "Scenes that miss: setup $setup_misses, hold by $eco_hold_margin ns $hold_misses, slew, load or fanout $limit_misses"
 
 # Note every cell's master and place, and every net's pins
@@ -124,7 +121,7 @@ if {$touched == 0} {
 
     extract_parasitics -ext_model_file $extraction_rules
     write_spef $build_dir/eco_after.spef
-    read_spef $build_dir/eco_after.spef
+    read_corner_parasitics $build_dir/eco_after.spef
     foreach scene $scenes {
         puts $summary "after  [scene_summary $scene]"
     }

@@ -118,7 +118,7 @@ puts $summary "Wiring faults other than rings: $faults"
 # Time the routed wires as extracted
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/routed.spef
-read_spef $build_dir/routed.spef
+read_corner_parasitics $build_dir/routed.spef
 puts $summary ""
 report_scenes $summary "detailed route"
 close $summary

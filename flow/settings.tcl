@@ -99,3 +99,5 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Extraction
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+# Capacitance of each corner against the nominal extraction, as sign-off scales it
+set corner_capacitance {slow 1.12 fast 0.88}

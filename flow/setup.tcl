@@ -55,6 +55,39 @@ proc read_modes {} {
     }
 }
 
+# Read extracted parasitics for each scene, with the capacitance of its corner
+# Sign-off scales the extracted capacitance by corner, so the flow times the same scaled copies.
+proc read_corner_parasitics {spef} {
+    global corner_capacitance
+    set copies [dict create]
+    foreach {corner scale} $corner_capacitance {
+        set copy "[file rootname $spef]_$corner.spef"
+        set source [open $spef]
+        set target [open $copy w]
+        set scaled 0
+        while {[gets $source line] >= 0} {
+            if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+                set line "*C_UNIT [expr {$value * $scale}] $unit"
+                set scaled 1
+                puts $target $line
+                break
+            }
+            puts $target $line
+        }
+        if {!$scaled} {
+            error "no *C_UNIT line in $spef"
+        }
+        fcopy $source $target
+        close $source
+        close $target
+        dict set copies $corner $copy
+    }
+    foreach scene [lmap scene [sta::scenes] {$scene name}] {
+        set corner [lindex [split $scene _] end]
+        read_spef -corner $scene [dict get $copies $corner]
+    }
+}
+
 # Count a scene's misses of slew, load and fanout limits
 proc rule_misses {scene} {
     with_output_to_variable rules {report_check_types -scenes $scene -max_slew -max_capacitance -max_fanout -violators}

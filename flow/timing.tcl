@@ -12,7 +12,7 @@ set scenes [lmap scene [sta::scenes] {$scene name}]
 # Extract the routed wires with the platform's rules
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+read_corner_parasitics $build_dir/final.spef
 
 # Tabulate setup and hold of every mode and corner
 set report [open $build_dir/final_timing.rpt w]
