@@ -33,13 +33,13 @@ set hold_misses 0
 set limit_misses 0
 foreach scene $scenes {
     puts $summary "before [scene_summary $scene]"
-    incr setup_misses [expr {[worst_slack -max -scene $scene] < 0}]
+    incr setup_misses [expr {[worst_slack -max -scene $scene] < $eco_setup_margin}]
     incr hold_misses [expr {[worst_slack -min -scene $scene] < $eco_hold_margin}]
     incr limit_misses [rule_misses $scene]
 }
 
 # Repair in every case, since loads and slews inside the repair margins count too
-puts $summary "Scenes that miss: setup $setup_misses, hold by $eco_hold_margin ns $hold_misses, slew, load or fanout $limit_misses"
+puts $summary "Scenes that miss: setup by $eco_setup_margin ns $setup_misses, hold by $eco_hold_margin ns $hold_misses, slew, load or fanout $limit_misses"
 
 # Note every cell's master and place, and every net's pins
 set before [dict create]
@@ -55,7 +55,7 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 if {$setup_misses > 0} {
-    repair_timing -setup -setup_margin 0
+    repair_timing -setup -setup_margin $eco_setup_margin
 }
 if {$hold_misses > 0} {
     repair_timing -hold -hold_margin $eco_hold_margin

@@ -78,6 +78,9 @@ set scan_enable_fanout 8
 set setup_margin 0.05
 set hold_margin 0.1
 set eco_hold_margin 0.02
+# The ECO repairs setup on the extracted wires up to this margin, because detailed routing costs the worst
+# paths about 0.37 ns against their global routes
+set eco_setup_margin 0.1
 # Keep slew and load a fifth under their limits, since sign-off extracts the slow corner with more capacitance
 set slew_margin 20
 set cap_margin 20
