@@ -1,114 +1,257 @@
 Integration notes
 =================
 
-This page is for the chip integrator who places the nozzle health sensor
-macro. The ports and registers are specified in the interface
-specification, and the floorplan is derived in the implementation plan.
+The nozzle health sensor is a hard macro in IHP SG13G2 that correlates the
+residual-vibration records of a 1,024-nozzle piezo head against 64 templates
+and classifies each nozzle as healthy, bubble, clog or dry. Its core runs at
+128 MHz on ``clk_core``, its register port at 25 MHz on ``clk_reg``, and it
+holds twelve SRAM macros.
+
+The ports and registers are specified in the interface specification. The
+figures below come from the layout that the flow of commit f24916c builds.
+
+Outline and keep-out
+--------------------
+
+================  ============================================================
+Item              Value
+================  ============================================================
+Die               2,170.08 x 1,682.10 um (3.650 mm2), aspect ratio 1.290
+Core              2,150.88 x 1,659.42 um from (9.60, 11.34) um, 439 rows
+Keep-out          (0, 0) to (250, 250) um in die coordinates
+Signal routing    Metal1 to Metal5, with TopMetal1 for the supply pins
+================  ============================================================
+
+Die and core are read from the final DEF (DIEAREA and rows) and match the size
+in the block LEF. The keep-out at the southwest corner is left for the chip's
+own monitor. It holds no cells, no signal routing and no supply straps of the
+block. The final DEF blocks Metal1 to TopMetal1 over it, the rows beside it
+start at x = 250.08 um, and the straps above it start at y = 251.64 um.
+
+Pins
+----
+
+Positions are pin centers in um from the die's southwest corner, read from the
+block LEF. Every signal pin is a 0.20 x 0.72 um shape at the die edge.
+
+==============  =====  =====  ======  ========================
+Ports           Count  Edge   Layer   Position along the edge
+==============  =====  =====  ======  ========================
+``dig_*``       91     West   Metal3  y = 1,519.98 to 1,651.02
+``res_*``       36     East   Metal3  y = 272.58 to 301.98
+``reg_*``       83     North  Metal2  x = 369.12 to 447.84
+``rst_core_n``  1      North  Metal2  x = 1,044.96
+``rst_reg_n``   1      North  Metal2  x = 1,045.92
+``clk_reg``     1      North  Metal2  x = 1,047.84
+``clk_core``    1      North  Metal2  x = 1,093.92
+``scan_*``      18     North  Metal2  x = 1,046.88 to 1,130.40
+==============  =====  =====  ======  ========================
+
+Supply pins
+-----------
+
+The block's supply pins are vertical TopMetal1 straps over the height of the
+core, 43 for ``VDD`` and 43 for ``VSS``. Each is 4 um wide, and each net repeats
+at a pitch of 50 um. The ``VSS`` straps start at x = 27.6 um and the ``VDD``
+straps at x = 35.6 um (left edges), so each ``VSS`` strap stands 4 um west of a
+``VDD`` strap. They run from about y = 11 um to 1,671 um, and the five straps of
+each net above the keep-out start at y = 251.64 um. These figures come from the
+block LEF and match the power grid stage, where the straps feed Metal1 rails and
+horizontal Metal5 straps.
+
+TopMetal2 belongs to the chip and is free over the whole block. Run horizontal
+TopMetal2 straps of both nets across the block, with a TopVia2 array wherever a
+strap crosses a pin of its own net. The kit's rule TM2.bR asks for 5 um between
+TopMetal2 lines where one of them is wider than 5 um and they run side by side
+for more than 50 um. This holds for power straps and rings too.
+
+Static IR drop
+--------------
+
+Sign-off's static drop analysis takes ideal supplies at the feed points of the
+sign-off configuration, which a script generates from the final DEF. Each rail
+is fed where a horizontal TopMetal2 strap every 100 um, from y = 50 um up, would
+cross one of its TopMetal1 pins. That gives 716 points per rail, 17 on each
+strap and 14 on each strap above the keep-out.
+
+Give each net a TopMetal2 strap at least every 100 um over the block, with a via
+at every crossing. A coarser chip grid feeds the block at fewer points, and the
+drop inside the block is then larger than sign-off checked. The specification's
+limit of 3% per rail is shared with the chip level, because the chip's drop up
+to the feed points adds to the block's own.
+
+Clocks
+------
+
+Insertion delay from the clock pin to the sinks, from the final layout's timing
+report (functional mode, extracted parasitics). The slow corner is 1.08 V and
+125 C, the fast corner 1.32 V and -40 C.
+
+============  ======  ======  ========  =========  ========  =========
+Clock         Corner  Sinks   Min (ns)  Mean (ns)  Max (ns)  Skew (ns)
+============  ======  ======  ========  =========  ========  =========
+``clk_core``  slow    11,101  1.629     1.736      1.942     0.313
+``clk_core``  fast    11,101  0.685     0.734      0.804     0.119
+``clk_reg``   slow    90      0.717     0.758      0.769     0.052
+``clk_reg``   fast    90      0.301     0.320      0.336     0.035
+============  ======  ======  ========  =========  ========  =========
+
+The ``clk_core`` sinks are 11,089 flops and the twelve memories. Its tree has
+2,619 buffers and 382 clock gates, and that of ``clk_reg`` 35 and 2.
+
+Balance the chip's clock tree to the block's mean insertion delay. Treat each
+clock pin as a sink whose leaves lie that mean behind it at each corner, so that
+the chip's registers that talk to the block are clocked when the block's are.
+Drive each clock pin with a cell of at least the strength of ``sg13g2_buf_8``.
+The two clocks are asynchronous in normal operation. During scan shift both run
+at 25 MHz from one tester source and are timed together.
+
+Port budgets
+------------
+
+Each budget is the largest delay outside the block, for inputs and outputs
+alike, as each mode's constraints set it. The smallest is 0 ns.
+
+==========================  ============  ===============  ==========
+Ports                       Clock         Functional (ns)  Shift (ns)
+==========================  ============  ===============  ==========
+``dig_*``                   ``clk_core``  3.5              10
+``res_*``                   ``clk_core``  3.1              10
+``reg_*``                   ``clk_reg``   18               10
+``scan_in``, ``scan_out``   ``clk_core``  1.95             10
+``rst_core_n``              ``clk_core``  asynchronous     10
+``rst_reg_n``               ``clk_reg``   asynchronous     10
+``scan_mode``, ``scan_en``  both          held at 0        held at 1
+==========================  ============  ===============  ==========
+
+The scan ports take 25% of the 7.8125 ns period in the functional mode, and
+every port takes 25% of the 40 ns period in the shift mode. Each budget counts
+from the clock arrival at the register nearest the tree's mean insertion delay.
+The block's analysis drives each clock with ``sg13g2_buf_8`` and every other
+input with ``sg13g2_buf_4``, and loads every output with 50 fF.
+
+Resets
+------
+
+Both resets are asserted low and may be applied at any time, with both clocks
+running (interface specification, Resets).
+
+==============  =================================  ==========================================
+Reset           Minimum length                     Effect when applied alone
+==============  =================================  ==========================================
+``rst_core_n``  16 ``clk_core`` and 4 ``clk_reg``  Empties the banks, sequencer, pipeline and
+                cycles                             queue and restores the control registers.
+                                                   Memory contents are kept. ``reg_ack`` is
+                                                   withheld until the core has left reset.
+``rst_reg_n``   4 ``clk_reg`` cycles               Drops ``reg_ack`` and forgets the pending
+                                                   request. The core's state is left alone.
+==============  =================================  ==========================================
+
+The core reset takes effect at the second ``clk_core`` edge at which it is seen
+low and ends at the second edge at which it is seen high. The register reset
+asserts at once and is released at the second ``clk_reg`` edge. At power-up,
+start both clocks and hold both resets low for at least 16 ``clk_core`` and 4
+``clk_reg`` cycles.
+
+Scan test
+---------
+
+The shift mode holds ``scan_mode`` and ``scan_en`` at 1, and functional
+operation holds both at 0. ``scan_mode`` is static and bypasses both reset
+synchronizers. Each ``scan_out`` is the AND of its chain's last flop and
+``scan_mode``, buffered at the pin, so it is low in normal operation.
+
+==========================  =============================================
+Item                        Value
+==========================  =============================================
+Chains                      8, from ``scan_in[7:0]`` to ``scan_out[7:0]``
+Flops per chain             1,397 (chains 0, 1, 3, 4, 6), 1,398 (2, 5, 7)
+Lockup latches              6, one at each change of clock domain
+``scan_en`` loads           11,575
+``scan_en`` tree            1,679 buffers, depth 8, fanout at most 8
+Latest ``scan_en`` arrival  3.522 ns slow, 1.485 ns fast
+==========================  =============================================
+
+Chains and latches are read from the placement log, and the tree from the
+``scan_en`` report of the final timing stage. ``scan_en`` drives the scan flops,
+the clock gates' test enables and the memories' disable logic. Both modes hold
+it constant, so no timing view has an arc on it. Its tree was timed with the
+shift clocks and the 10 ns shift budget, with a setup slack of 24.826 ns and a
+hold slack of 1.011 ns at the slow corner.
+
+Memories
+--------
+
+In the RTL wrappers every BIST input of the twelve macros is tied low and
+``A_DLY`` is tied high, so no memory BIST of the chip can reach them. Each
+wrapper gates the macro enable with ``scan_en``, so the macros are disabled
+while ``scan_en`` is high and shifted patterns never write them.
 
 Views
 -----
 
-``make finish`` builds the routed database, the final DEF and netlist, the
-GDS with the kit's cells and memories merged, and the timing reports at both
-corners in ``build/flow/``. ``make views`` then writes the hand-off views to
-``build/views/``: the block LEF, Liberty timing models at the slow
-(``slow_1p08V_125C``) and fast (``fast_1p32V_m40C``) corners, the netlist,
-the GDS, SPEF and SDC. Each Liberty view is written in a session of its own
-corner, from constraints without driving cells, so the fast view keeps its
-own clock-to-output delays. The views hold the functional mode only, so
-``scan_out`` has no clock-to-output arc in them.
+``make views`` writes the hand-off views from the final layout.
 
-Outline and pins
-----------------
+==================  ======================================================
+View                Files
+==================  ======================================================
+Layout              ``nozzle_sensor.gds``
+Abstract            ``nozzle_sensor.lef``
+Netlist             ``nozzle_sensor.v``
+Parasitics          ``nozzle_sensor_slow.spef``, ``nozzle_sensor_fast.spef``
+Constraints         ``nozzle_sensor_func.sdc``, ``nozzle_sensor_shift.sdc``
+Timing, functional  ``nozzle_sensor_func_slow_1p08V_125C.lib``,
+                    ``nozzle_sensor_func_fast_1p32V_m40C.lib``
+Timing, shift       ``nozzle_sensor_shift_slow_1p08V_125C.lib``,
+                    ``nozzle_sensor_shift_fast_1p32V_m40C.lib``
+==================  ======================================================
+
+The GDS has the kit's cells and memories merged. The parasitics are extracted
+once with the layout platform's rules for SG13G2, each via taking the technology
+LEF's resistance. The slow copy scales the capacitance by 1.12 and the fast copy
+by 0.88, sign-off's factors for maximum and minimum RC, and both keep the
+extracted resistance. Each timing model is written in a session of its own mode
+and corner, from that corner's parasitics and the mode's constraints without
+driving cells. The functional models have no arc on
+``scan_out``, which is held low, and the shift models time ``scan_in`` and
+``scan_out`` against the 40 ns shift clocks.
+
+Power
+-----
+
+The power figures of the block are given in the table below.
 
 .. list-table::
-   :header-rows: 1
-   :widths: 30 70
+   :widths: 16 10 18 16 18 22
 
-   * - Item
-     - Value
-   * - Die
-     - 2,404.8 x 1,523.34 um (3.663 mm2)
-   * - Core
-     - 2,385.6 x 1,500.66 um, with the 250 x 250 um keep-out cut from its
-       southwest corner
-   * - Keep-out
-     - No cells, no signal wires and no supply straps of the block in the
-       250 x 250 um southwest corner. It is reserved for the chip's process
-       and temperature monitor.
-   * - ``dig_*``
-     - West edge, between the two record banks, above the keep-out
-   * - ``res_*``
-     - East edge, beside the classifier band
-   * - ``reg_*``
-     - North edge, above the west strip
-   * - ``clk_*``, ``rst_*``, ``scan_*``
-     - North edge, above the spine between the memory columns
-   * - Signal layers
-     - Metal1 to Metal5. Pins are on Metal2 (north edge) and Metal3 (east
-       and west edges).
+   * - Run
+     - Corner
+     - Standard cells (mW)
+     - Memories (mW)
+     - Ratio to full load
+     - Limit
 
-Supply
-------
-
-The block's supply pins are its vertical TopMetal1 straps, 4 um wide, for
-``VDD`` and ``VSS`` in turn at a pitch of 50 um for each net, running the full
-height of the core. Connect them from the chip's TopMetal2 grid. TopMetal2 is
-free over the whole block. Keep 5 um between TopMetal2 lines where one is
-wider than 5 um and they run side by side for over 50 um (the kit's rule
-TM2.bR).
-
-The static drop analysis of the block feeds each net only where the chip's
-horizontal TopMetal2 straps cross these pins, taken as every 100 um from
-50 um above the block's lower edge. A coarser chip grid gives a larger drop
-inside the block. The drop limit of 3% is the block's share, and the chip's
-own drop comes on top.
-
-Clocks and resets
+Known limitations
 -----------------
 
-``clk_core`` (128 MHz) and ``clk_reg`` (25 MHz) are asynchronous to each
-other in normal operation. During scan shift both run at 25 MHz from one
-tester source and are timed together. Drive each clock pin with a cell of at
-least the strength of ``sg13g2_buf_8``. The clock tree inside the block has a
-mean insertion delay at the slow corner of about 1.54 ns on ``clk_core`` and
-1.19 ns on ``clk_reg``. Port budgets count from that mean arrival.
-
-``rst_core_n`` and ``rst_reg_n`` are asynchronous inputs with the minimum
-lengths that the interface specification gives. Both clocks must run while
-either reset is asserted.
-
-Timing budgets
---------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 50
-
-   * - Ports
-     - Clock
-     - Delay outside the block
-   * - ``dig_*``
-     - ``clk_core``
-     - 3.5 ns in and out
-   * - ``res_*``
-     - ``clk_core``
-     - 3.1 ns in and out
-   * - ``reg_*``
-     - ``clk_reg``
-     - 18 ns in and out
-   * - ``scan_*``
-     - both
-     - 25% of the period
-
-Inputs are driven by ``sg13g2_buf_4`` and outputs see 50 fF in the block's
-own analysis.
-
-Test
-----
-
-``scan_mode`` is static: hold it at 0 in normal operation. In test, hold
-``scan_mode`` high and shift with ``scan_en`` high through the eight chains
-from ``scan_in[7:0]`` to ``scan_out[7:0]``, 1,397 or 1,398 flops each. Each
-scan output is the AND of its chain's last flop and ``scan_mode``, so it is low
-in normal operation. The memories are disabled while ``scan_en`` is high.
+- Sign-off's rtl check settles part of the compare points between the routed
+  netlist and the RTL by 20,000 random cycles instead of a proof (1,051 of
+  36,794 on an earlier layout). The equivalence proof of the layout
+  flow holds ``scan_en`` and ``scan_mode`` at 0 and leaves out ``scan_out``, so
+  the scan paths are covered by the scan shift simulation alone.
+- Sign-off's DRC run does not check the density rules, and the layout flow adds
+  no metal or active fill. Check density on the chip with the block in place.
+- The timing models carry the block's 5% early and late derates on cells and
+  nets, because the view constraints read the same derates as sign-off. Do not
+  derate the block's arcs again.
+- The timing models leave out path exceptions with ``-through`` or ``-to``.
+  Those of this block end on a clock or on the scan inputs of flops and name no
+  port, so the models can only be tighter.
+- The views' extraction differs from sign-off's on the same rules. On the layout
+  the views were first written from, it gave 3.1% more total capacitance (725.5
+  against 703.5 pF at the slow corner) and 0.5% less resistance.
+- The fast timing models take the memories' timing at -55 C, where their fast
+  views are characterized, and the cells' at -40 C.
+- The block LEF obstructs Metal1 to TopMetal1 over the whole outline, the
+  keep-out included, although the layout holds nothing there. Cut the
+  obstruction over the keep-out before you place the monitor in it.

@@ -111,3 +111,25 @@ route stage stopped there as intended.
 The flow's slack of the last column is smaller because its vias now carry
 their full resistance. Its worst path is the multiply-accumulate of a lane of
 tile 6, from the product register to the accumulator (+0.15 ns).
+
+Sign-off scales the extracted capacitance by 1.12 at the slow corner and by
+0.88 at the fast one, and the views' slow session of this layout read only
++0.024 ns. The flow now times its extraction with the same factors, and the
+ECO stage repairs setup on the routed database whenever a scene is under
+0.1 ns (commits 9012c5e and f24916c)::
+
+    eco: before func_slow    setup   0.024 ns, TNS    0.000 ns, hold   0.225 ns
+    eco: Scenes that miss: setup by 0.1 ns 1, hold by 0.02 ns 0, slew, load or fanout 0
+    eco: Nets routed again: 20
+    eco: Router DRC markers: 0
+    eco: after  func_slow    setup   0.115 ns, TNS    0.000 ns, hold   0.225 ns
+
+Flow figures of the layout of commit f24916c, with each corner's
+capacitance::
+
+    mode   corner setup WNS  setup TNS  hold WNS   hold TNS
+    func   slow       0.115      0.000     0.225      0.000
+    func   fast       2.659      0.000     0.073      0.000
+    shift  slow      17.076      0.000     0.225      0.000
+    shift  fast      18.197      0.000     0.073      0.000
+    Placed cells 72415, area 1295649 um2, rows 2118927 um2, utilization 61.1%
