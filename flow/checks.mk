@@ -18,7 +18,7 @@ SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 KIT_MODELS = $(CELL_VERILOG)/sg13g2_udp.v $(CELL_VERILOG)/sg13g2_stdcell.v \
     $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(foreach macro,$(MACROS),$(SRAM_VERILOG)/$(macro).v)
 
-.PHONY: power-full power-product power-idle power-check four-state four-state-rtl four-state-synth \
+.PHONY: power-full power-product power-idle power-runs power-ratio power-check four-state four-state-rtl four-state-synth \
     four-state-layout scan-shift gating-final
 
 # Copy the layout first, so that its netlist and the power reports see the same one while the flow runs on
@@ -30,37 +30,72 @@ $(LAYOUT_NETLIST): $(LAYOUT_DEF) scripts/layout_netlist.tcl
 	@grep '^netlist:' $(basename $@).log
 
 # Power ratios
-# $(call power_run,RUN) runs the bench once to find the run's markers, again to record the activity of its
-# steady window, and then reports power on the layout with that activity.
+# $(call power_run,RUN) runs a bench run in full on the layout netlist to find its steady window and verdict,
+# again to record the activity of that window, and then reports power at both corners from that one activity.
 POWER_DIR ?= $(CHECKS_DIR)/power
+POWER_SPEFS := $(POWER_DIR)/typ.spef $(POWER_DIR)/slow.spef
+
+# The platform's extraction rules hold one nominal model, so the slow corner takes the extracted wires scaled to
+# maximum RC. The factors are the ratio of the kit's maximum to its nominal OpenRCX rules on the routed layout.
+SLOW_CAPACITANCE := 1.12
+SLOW_RESISTANCE := 1.02
 
 define power_run
 	@mkdir -p $(POWER_DIR)
+	@rm -f $(POWER_DIR)/$(1).figures $(POWER_DIR)/$(1).typ.json $(POWER_DIR)/$(1).slow.json $(POWER_DIR)/$(1).saif
 	@printf '%s\n' +incdir+tb $(LAYOUT_NETLIST) $(KIT_MODELS) $(BENCH_FILES) > $(POWER_DIR)/$(1).f
-	@echo "power: $(1), running +test=$(1) on $(LAYOUT_NETLIST), log in $(POWER_DIR)/$(1).log"
-	@$(call simulate_four_state,$(POWER_DIR)/$(1).f,$(BENCH_TOP),1,+test=$(1)) > $(POWER_DIR)/$(1).log 2>&1 || true
-	@grep -E '^(FIGURE|BENCH)' $(POWER_DIR)/$(1).log || true
-	@window=$$(python3 scripts/power_ratio.py window $(1) $(POWER_DIR)/$(1).log) && \
+	@plusargs=$$(python3 scripts/power_ratio.py plusargs $(1)) && start=$$(date +%s) && \
+	echo "power: $(1), running $$plusargs on $(LAYOUT_NETLIST), log in $(POWER_DIR)/$(1).log" && \
+	{ $(call simulate_four_state,$(POWER_DIR)/$(1).f,$(BENCH_TOP),1,$$plusargs) > $(POWER_DIR)/$(1).log 2>&1 || true; } && \
+	grep -E '^(FIGURE|BENCH)' $(POWER_DIR)/$(1).log; \
+	echo "power: $(1), bench run took $$(( $$(date +%s) - start )) s" && \
+	window=$$(python3 scripts/power_ratio.py window $(1) $(POWER_DIR)/$(1).log) && start=$$(date +%s) && \
 	echo "power: $(1), recording activity from $${window% *} to $${window#* } ps" && \
-	$(call simulate_window,$(POWER_DIR)/$(1).f,$(BENCH_TOP),1,+test=$(1),$(subst /,.,$(BENCH_SCOPE)),$${window% *},$${window#* },$(POWER_DIR)/$(1).saif) \
-	    > $(POWER_DIR)/$(1).activity.log 2>&1 || { tail -20 $(POWER_DIR)/$(1).activity.log; echo "power: $(1), no activity"; exit 1; }
+	{ $(call simulate_window,$(POWER_DIR)/$(1).f,$(BENCH_TOP),1,$$plusargs,$(subst /,.,$(BENCH_SCOPE)),$${window% *},$${window#* },$(POWER_DIR)/$(1).saif) \
+	    > $(POWER_DIR)/$(1).activity.log 2>&1 || { tail -20 $(POWER_DIR)/$(1).activity.log; echo "power: $(1), no activity"; exit 1; }; } && \
+	echo "power: $(1), activity recorded in $$(( $$(date +%s) - start )) s"
 	@echo "power: $(1), reporting power, log in $(POWER_DIR)/$(1).power.log"
-	@POWER_RUN=$(1) POWER_DIR=$(POWER_DIR) POWER_SAIF=$(POWER_DIR)/$(1).saif POWER_SCOPE=$(BENCH_SCOPE) LAYOUT_DEF=$(LAYOUT_COPY) \
-	    $(call place_route,flow/power.tcl,$(POWER_DIR)/$(1).power.log) || { tail -20 $(POWER_DIR)/$(1).power.log; exit 1; }
-	@grep '^power:' $(POWER_DIR)/$(1).power.log
+	@start=$$(date +%s); \
+	POWER_RUN=$(1) POWER_DIR=$(POWER_DIR) POWER_SAIF=$(POWER_DIR)/$(1).saif POWER_SCOPE=$(BENCH_SCOPE) LAYOUT_DEF=$(LAYOUT_COPY) \
+	    $(call place_route,flow/power.tcl,$(POWER_DIR)/$(1).power.log) || { tail -20 $(POWER_DIR)/$(1).power.log; exit 1; }; \
+	grep '^power:' $(POWER_DIR)/$(1).power.log; \
+	echo "power: $(1), reported in $$(( $$(date +%s) - start )) s"
 endef
 
-power-full: $(LAYOUT_NETLIST)
+# Extract the wires once for every run
+$(POWER_DIR)/typ.spef: $(LAYOUT_NETLIST) flow/power_parasitics.tcl
+	@mkdir -p $(POWER_DIR)
+	@echo "power: extracting $(LAYOUT_COPY), log in $(POWER_DIR)/parasitics.log"
+	@LAYOUT_DEF=$(LAYOUT_COPY) POWER_SPEF=$@.part $(call place_route,flow/power_parasitics.tcl,$(POWER_DIR)/parasitics.log) \
+	    || { tail -20 $(POWER_DIR)/parasitics.log; exit 1; }
+	@mv $@.part $@
+	@grep '^power:' $(POWER_DIR)/parasitics.log
+
+$(POWER_DIR)/slow.spef: $(POWER_DIR)/typ.spef scripts/scale_spef.py
+	@python3 scripts/scale_spef.py $< $@.part --capacitance $(SLOW_CAPACITANCE) --resistance $(SLOW_RESISTANCE)
+	@mv $@.part $@
+
+power-full: $(LAYOUT_NETLIST) $(POWER_SPEFS)
 	$(call power_run,workload)
 
-power-product: $(LAYOUT_NETLIST)
+power-product: $(LAYOUT_NETLIST) $(POWER_SPEFS)
 	$(call power_run,product)
 
-power-idle: $(LAYOUT_NETLIST)
+power-idle: $(LAYOUT_NETLIST) $(POWER_SPEFS)
 	$(call power_run,idle)
 
-power-check: power-full power-product power-idle
-	python3 scripts/power_ratio.py check $(POWER_DIR)
+# Judge the reports that the runs left, and write the table
+POWER_TABLE = python3 scripts/power_ratio.py check $(POWER_DIR) $(POWER_DIR)/power.rpt
+
+power-ratio:
+	$(POWER_TABLE)
+
+# Run one simulation at a time
+.NOTPARALLEL: power-runs
+power-runs: power-full power-product power-idle
+
+power-check: power-runs
+	$(POWER_TABLE)
 
 # Four-state reset test
 # $(call four_state_run,NAME,DESIGN_FILES)

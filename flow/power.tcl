@@ -1,4 +1,4 @@
-# Power of one run
+# Power of one run at both corners
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -14,34 +14,21 @@ foreach macro $macros {
 }
 read_def $::env(LAYOUT_DEF)
 
-# Read the typical corner, at which sign-off reports power
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-foreach macro $macros {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib
-}
-read_sdc constraints/nozzle_sensor_func.sdc
-
-# Extract the routed wires, or estimate them from the placement
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getWire] ne "NULL"} {
-        set routed 1
-        break
+# Read the corners, each with its cells, memories and wires
+set corners {typ typ_1p20V_25C slow slow_1p08V_125C}
+define_corners {*}[dict keys $corners]
+dict for {corner view} $corners {
+    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$view.lib
+    foreach macro $macros {
+        read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_$view.lib
     }
 }
-if {$routed} {
-    set_propagated_clock [all_clocks]
-    define_process_corner -ext_model_index 0 typical
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $out_dir/$run.spef
-    read_spef $out_dir/$run.spef
-    set parasitics extracted
-} else {
-    source $platform/setRC.tcl
-    estimate_parasitics -placement
-    set parasitics estimated
+read_sdc constraints/nozzle_sensor_func.sdc
+set_propagated_clock [all_clocks]
+dict for {corner view} $corners {
+    read_spef -corner $corner $out_dir/$corner.spef
 }
-puts "power: $run, parasitics $parasitics from $::env(LAYOUT_DEF)"
+puts "power: $run, corners [dict keys $corners], extracted wires of $::env(LAYOUT_DEF)"
 
 # Read the activity of the ports
 set saif $::env(POWER_SAIF)
@@ -98,13 +85,15 @@ foreach pin [get_pins -hierarchical *] {
 }
 puts "power: $run, $annotated of $pins pins annotated"
 
-# Report by group
-report_power
-report_power -format json -digits 4 > $out_dir/$run.json
+# Report by group at each corner
 set figures [open $out_dir/$run.figures w]
-puts $figures "parasitics $parasitics"
 puts $figures "window_ns $window_ns"
 puts $figures "pins $pins"
 puts $figures "annotated_pins $annotated"
 puts $figures "unmatched_nets $missing"
 close $figures
+foreach corner [dict keys $corners] {
+    puts "power: $run, $corner corner"
+    report_power -corner $corner
+    report_power -corner $corner -format json -digits 4 > $out_dir/$run.$corner.json
+}

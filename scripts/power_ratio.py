@@ -12,6 +12,7 @@ from pathlib import Path
 LIMITS = {"product": 0.55, "idle": 0.15}
 FULL_LOAD = "workload"
 RUNS = ("workload", "product", "idle")
+CORNERS = ("typ", "slow")
 REQUIRED_ANNOTATION = 0.95
 
 SET_CYCLES = 1024
@@ -79,54 +80,111 @@ def window(args):
     return 0
 
 
-def standard_cell_mw(path):
+def plusargs(args):
+    with open("design.json") as design:
+        runs = json.load(design)["bench"]["plusargs"]
+    for line in runs:
+        if line.split()[0] == f"+test={args.run}":
+            print(line)
+            return 0
+    print(f"power: design.json lists no bench run +test={args.run}", file=sys.stderr)
+    return 1
+
+
+def group_mw(path):
+    """Standard-cell and memory power of one report, in mW."""
     with open(path) as report:
         groups = json.load(report)
-    return 1e3 * (groups["Total"]["total"] - groups["Macro"]["total"] - groups["Pad"]["total"]), \
-        1e3 * groups["Macro"]["total"]
+    cells = groups["Total"]["total"] - groups["Macro"]["total"] - groups["Pad"]["total"]
+    return 1e3 * cells, 1e3 * groups["Macro"]["total"]
+
+
+def read_figures(path):
+    figures = {}
+    with open(path) as lines:
+        for line in lines:
+            if line.strip():
+                name, value = line.split()
+                figures[name] = float(value)
+    for name in ("window_ns", "pins", "annotated_pins", "unmatched_nets"):
+        if name not in figures:
+            raise KeyError(f"{path} gives no {name}")
+    return figures
 
 
 def check(args):
     folder = Path(args.folder)
+    period = core_period_ns()
     problems = []
+    rows = []
     power = {}
-    print(f"{'run':10} {'bench':>6} {'window us':>10} {'parasitics':>11} {'annotated':>10} "
-          f"{'cells mW':>9} {'macros mW':>10}")
+
+    # Read each run's bench verdict, window and activity, once for both corners
+    runs = {}
     for run in RUNS:
         try:
-            _, passed = read_run(folder / f"{run}.log")
-            figures = dict(line.split() for line in open(folder / f"{run}.figures") if line.strip())
-            cells, macros = standard_cell_mw(folder / f"{run}.json")
+            marks, passed = read_run(folder / f"{run}.log")
+            first, last = steady_window(run, marks, period)
+            figures = read_figures(folder / f"{run}.figures")
         except (OSError, KeyError, ValueError) as problem:
-            problems.append(f"{run} has no power result ({problem})")
+            problems.append(f"{run} has no activity result ({problem})")
             continue
-        share = int(figures["annotated_pins"]) / int(figures["pins"])
-        power[run] = cells
-        print(f"{run:10} {'pass' if passed else 'FAIL':>6} {float(figures['window_ns']) / 1e3:10.1f} "
-              f"{figures['parasitics']:>11} {100 * share:9.1f}% {cells:9.3f} {macros:10.3f}")
         if not passed:
-            problems.append(f"the bench's {run} run failed on the netlist")
-        if int(figures["unmatched_nets"]) > 0:
-            problems.append(f"{run}: {figures['unmatched_nets']} nets of the layout are not in the activity file")
+            problems.append(f"the bench's {run} run failed on the layout netlist")
+        if abs(figures["window_ns"] - (last - first)) > period:
+            problems.append(f"{run}: the activity covers {figures['window_ns']:.0f} ns of a "
+                            f"{last - first:.0f} ns window")
+        if figures["unmatched_nets"] > 0:
+            problems.append(f"{run}: {figures['unmatched_nets']:.0f} nets of the layout are not in the activity file")
+        share = figures["annotated_pins"] / figures["pins"] if figures["pins"] else 0.0
         if share < REQUIRED_ANNOTATION:
-            problems.append(f"{run}: only {100 * share:.1f}% of pins have simulated activity")
+            problems.append(f"{run}: only {100 * share:.1f}% of pins have simulated activity, "
+                            f"under the bar of {100 * REQUIRED_ANNOTATION:.0f}%")
+        runs[run] = (passed, first, last, share)
 
-    if FULL_LOAD in power and power[FULL_LOAD] > 0:
-        for run, limit in LIMITS.items():
-            if run not in power:
+    # Read the power of each corner and run
+    for corner in CORNERS:
+        for run in RUNS:
+            if run not in runs:
                 continue
-            ratio = power[run] / power[FULL_LOAD]
-            verdict = "meets" if ratio <= limit else "misses"
-            print(f"power: {run} {power[run]:.3f} mW is {100 * ratio:.1f}% of full load, "
-                  f"{verdict} the limit of {100 * limit:.0f}%")
-            if ratio > limit:
-                problems.append(f"{run} at {100 * ratio:.1f}% of full load")
-    else:
-        problems.append("no full-load power")
+            try:
+                cells, memories = group_mw(folder / f"{run}.{corner}.json")
+            except (OSError, KeyError, ValueError) as problem:
+                problems.append(f"{corner} {run} has no power result ({problem})")
+                continue
+            power[corner, run] = (cells, memories)
 
-    for problem in problems:
-        print(f"power: {problem}")
-    print(f"power: {'FAIL' if problems else 'PASS'}")
+    # Compare each run's standard-cell power with full load at the same corner
+    for corner in CORNERS:
+        full = power.get((corner, FULL_LOAD), (0.0, 0.0))[0]
+        if full <= 0:
+            problems.append(f"{corner}: no full-load power")
+        for run in RUNS:
+            if (corner, run) not in power:
+                continue
+            passed, first, last, share = runs[run]
+            cells, memories = power[corner, run]
+            ratio = cells / full if full > 0 and run in LIMITS else None
+            limit = LIMITS.get(run)
+            rows.append((corner, run, "pass" if passed else "FAIL", first / 1e3, last / 1e3, (last - first) / 1e3,
+                         100 * share, cells, memories, ratio, limit))
+            if ratio is not None and ratio > limit:
+                problems.append(f"{corner} {run} is {100 * ratio:.1f}% of full load, "
+                                f"over the limit of {100 * limit:.0f}%")
+
+    # Write the table
+    lines = [f"{'corner':6} {'run':8} {'bench':>5} {'from us':>9} {'to us':>9} {'window us':>9} "
+             f"{'annotated':>9} {'cells mW':>9} {'memory mW':>9} {'ratio':>6} {'limit':>5}"]
+    for corner, run, verdict, first, last, length, share, cells, memories, ratio, limit in rows:
+        ratio_text = f"{100 * ratio:5.1f}%" if ratio is not None else "-"
+        limit_text = f"{100 * limit:4.0f}%" if limit is not None else "-"
+        lines.append(f"{corner:6} {run:8} {verdict:>5} {first:9.3f} {last:9.3f} {length:9.3f} "
+                     f"{share:8.1f}% {cells:9.3f} {memories:9.3f} {ratio_text:>6} {limit_text:>5}")
+    lines += [f"power: {problem}" for problem in problems]
+    lines.append(f"power: {'FAIL' if problems else 'PASS'}")
+    Path(args.report).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    print(f"power: table in {args.report}")
     return 1 if problems else 0
 
 
@@ -136,10 +194,13 @@ def main():
     window_command = commands.add_parser("window", help="steady-state window of a run, in ps")
     window_command.add_argument("run", choices=RUNS)
     window_command.add_argument("log")
-    check_command = commands.add_parser("check", help="ratios of the three runs' power")
+    plusargs_command = commands.add_parser("plusargs", help="the bench's arguments of a run")
+    plusargs_command.add_argument("run", choices=RUNS)
+    check_command = commands.add_parser("check", help="ratios of the three runs' power at each corner")
     check_command.add_argument("folder")
+    check_command.add_argument("report")
     args = parser.parse_args()
-    return window(args) if args.command == "window" else check(args)
+    return {"window": window, "plusargs": plusargs, "check": check}[args.command](args)
 
 
 if __name__ == "__main__":
