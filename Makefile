@@ -35,9 +35,11 @@ early: placed-def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early build/flow/placed.def --out build/signoff/early
 
 # Full sign-off from a clean checkout, with the own checks
+# The power runs come first, because a fault of sign-off judges the power check on their reports.
 signoff: final-def gds
+	$(MAKE) power-runs
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
-	$(MAKE) power-check four-state four-state-layout scan-shift gating-final
+	$(MAKE) power-ratio four-state four-state-layout scan-shift gating-final
 
 clean:
 	rm -rf build/flow build/signoff build/checks

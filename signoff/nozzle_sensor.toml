@@ -72,3 +72,9 @@ reason = "read data held by the core, loaded into reg_rdata only behind the sync
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock domain"
+
+[[fault]]
+name = "idle_power_over_limit"
+build = "python3 tests/faults/power_idle_clock.py"
+command = "make power-ratio"
+says = "over the limit of 15%"
