@@ -36,12 +36,8 @@ the same run. The runs are described under `runs/`.
 | Utilization after macros, halos, keep-out | 62% | 61.5% | `make check-floorplan` |
 | Outline | within 7 mm2, about 1.3 to 1 | 2,404.8 x 1,523.34 um die (3.66 mm2), aspect 1.59 | floorplan; aspect open |
 | Static IR drop | 3% a rail | 0.31% (3.8 mV) | sign-off, ir, fed every 100 um along the pins |
-| Idle power | 15% of full load | 9.1% (5.527 of 60.990 mW) | `make views` | Hand-off views of the routed layout: LEF, Liberty at the slow and fast corners, netlist, GDS, SPEF and SDC (`build/views/`) |
-| `make sim` | Every testbench run on the RTL in the simulator |
-| `make power-check` |
-| Power at product rate | 55% of full load | 43.4% (26.475 mW) | `make views` | Hand-off views of the routed layout: LEF, Liberty at the slow and fast corners, netlist, GDS, SPEF and SDC (`build/views/`) |
-| `make sim` | Every testbench run on the RTL in the simulator |
-| `make power-check` |
+| Idle power, standard cells at the typical corner | 15% of full load | 9.1% (5.527 of 60.990 mW) | `make power-check` |
+| Power at product rate, standard cells at the typical corner | 55% of full load | 43.4% (26.475 mW) | `make power-check` |
 | Flops behind clock gates | 92% | 97.7% (10,918 of 11,179) | `make gating-final` |
 | Scan | 8 balanced chains, every flop | 8 chains of 1,397 or 1,398 flops | `make check-floorplan`, `make scan-shift` |
 | Keep-out, pin sides, macro orientation, layers | as specified | met | `make check-floorplan` |
@@ -88,7 +84,7 @@ The RTL is frozen, and the outline was frozen from the first full pass at
 | `make finish` | Layout through fill, final DEF and netlist, timing at both corners and GDS (`build/flow/`) |
 | `make views` | Hand-off views of the routed layout: LEF, Liberty at the slow and fast corners, netlist, GDS, SPEF and SDC (`build/views/`) |
 | `make sim` | Every testbench run on the RTL in the simulator |
-| `make power-check` | Idle, product-rate and full-load power from the routed database with the testbench's activity |
+| `make power-check` | Idle, product-rate and full-load power from the routed database with the testbench's activity, at the typical and slow corners, judged against the ratio limits, with a table in `build/checks/power/power.rpt`. `make power-ratio` judges the reports that are already there |
 | `make four-state`, `make four-state-layout`, `make scan-shift` | Four-state simulation of the control outputs after reset, and the scan shift simulation of the routed netlist |
 | `make signoff` | The whole sign-off run on the routed design |
 
