@@ -36,10 +36,12 @@ early: placed-def
 
 # Full sign-off from a clean checkout, with the own checks
 # SIGNOFF_FLAGS=--release applies the release bars, and --record renews runs/signoff.csv.
+# The power runs come first, because a fault of sign-off judges the power check on their reports.
 SIGNOFF_FLAGS ?=
 signoff: final-def gds views
+	$(MAKE) power-runs
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) power-check four-state four-state-layout scan-shift gating-final check-floorplan flow-ci
+	$(MAKE) power-ratio four-state four-state-layout scan-shift gating-final check-floorplan flow-ci
 
 clean:
 	rm -rf build/flow build/signoff build/checks

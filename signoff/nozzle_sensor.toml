@@ -134,3 +134,9 @@ name = "reg_ack_without_reset"
 patch = "tests/faults/reg_ack_reset.patch"
 command = "make four-state-rtl"
 says = "reg_ack is x after reset"
+
+[[fault]]
+name = "idle_power_over_limit"
+build = "python3 tests/faults/power_idle_clock.py"
+command = "make power-ratio"
+says = "over the limit of 15%"
