@@ -69,21 +69,44 @@ proc chain_net {block name} {
     return $net
 }
 
-# A flop that loads from another clock domain or from a constant is the first stage of a synchronizer
+# A flop that the synchronizer wrappers name as their first stage, or that loads from another clock domain,
+# from a constant or from a reset port, is the first stage of a synchronizer. Buffers and inverters that
+# placement put in on the way are looked through.
 proc first_stage {inst domains} {
-    set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL"} {
+    global asynchronous_inputs synchronizer_first_stages
+    if {[string match $synchronizer_first_stages [string map {\\ ""} [$inst getName]]]} {
         return 1
     }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
-        if {[[$driver getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+    set net [[$inst findITerm D] getNet]
+    for {set level 0} {$level < 32} {incr level} {
+        if {$net eq "NULL"} {
             return 1
         }
-        if {[dict exists $domains $driver] && [dict get $domains $driver] ne [dict get $domains $inst]} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] in $asynchronous_inputs} {
+                return 1
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {$master in {sg13g2_tiehi sg13g2_tielo}} {
             return 1
         }
+        if {[dict exists $domains $driver]} {
+            return [expr {[dict get $domains $driver] ne [dict get $domains $inst]}]
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
     }
     return 0
 }
@@ -123,15 +146,23 @@ proc has_reset {inst} {
 
 # The flop that the first stage of a synchronizer feeds, or "" where it feeds none or several
 proc second_stage {inst domains} {
-    set net [[$inst findITerm Q] getNet]
-    if {$net eq "NULL"} {
-        return ""
-    }
+    set nets [list [[$inst findITerm Q] getNet]]
     set found {}
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "D" && [dict exists $domains [$iterm getInst]]} {
-            lappend found [$iterm getInst]
+    for {set level 0} {$level < 32 && [llength $nets] > 0} {incr level} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "D" && [dict exists $domains $load]} {
+                    lappend found $load
+                } elseif {[regexp {^sg13g2_(buf|inv)_} [[$load getMaster] getName]]} {
+                    lappend next [[$load findITerm [expr {[$load findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+                }
+            }
         }
+        set nets $next
     }
     expr {[llength $found] == 1 ? [lindex $found 0] : ""}
 }

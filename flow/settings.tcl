@@ -36,6 +36,10 @@ set pin_layer_vertical Metal2
 set scan_chains 8
 set scan_enable_port scan_en
 set lockup_latch sg13g2_dllrq_1
+# Ports that a synchronizer's first stage samples
+set asynchronous_inputs {rst_core_n rst_reg_n}
+# The synchronizer wrappers name their first register stage[0]
+set synchronizer_first_stages {*/stage\[0\]*}
 set scan_twins {
     sg13g2_dfrbp_1 sg13g2_sdfrbp_1
     sg13g2_dfrbp_2 sg13g2_sdfrbp_2
