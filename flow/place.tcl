@@ -18,6 +18,14 @@ build_scan_enable_tree
 # Put a buffer behind every input and before every output, as sign-off asks of ports that switch
 buffer_ports
 
+# Keep each port on its own buffer through the later repairs
+# Hold repair at the clock tree stage once moved the core reset synchronizer's first stage onto the rst_core_n
+# port net itself. The clock ports are left to the tree, and scan_en to its own tree.
+foreach port [get_ports *] {
+    if {[get_name $port] in {clk_core clk_reg scan_en}} continue
+    set_dont_touch [get_nets -of_objects $port]
+}
+
 # Buffer long and heavy nets, then legalize
 estimate_parasitics -placement
 repair_design
