@@ -163,8 +163,8 @@ flow figures come from the runs recorded under ``runs/``.
        100 um of clock wire the insertion delay reaches about 4 ns, which
        leaves the result outputs 0.41 ns short of their 3.1 ns budget.
      - medium
-     - No change. The built tree has a ``clk_core`` insertion delay of 1.50
-       to 1.81 ns at the slow corner, far inside the 3.67 ns that the result
+     - No change. The built tree has a ``clk_core`` insertion delay of 1.58
+       to 1.86 ns at the slow corner, far inside the 3.67 ns that the result
        budget allows. The plan keeps the option of moving the result
        registers up the east strip.
      - Final clock report of the layout flow; port budgets in sign-off's

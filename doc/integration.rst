@@ -8,7 +8,7 @@ and classifies each nozzle as healthy, bubble, clog or dry. Its core runs at
 holds twelve SRAM macros.
 
 The ports and registers are specified in the interface specification. The
-figures below come from the layout that the flow of commit f24916c builds.
+figures below come from the layout that the flow of commit ce3ea02 builds.
 
 Outline and keep-out
 --------------------
@@ -90,14 +90,14 @@ report (functional mode, extracted parasitics). The slow corner is 1.08 V and
 ============  ======  ======  ========  =========  ========  =========
 Clock         Corner  Sinks   Min (ns)  Mean (ns)  Max (ns)  Skew (ns)
 ============  ======  ======  ========  =========  ========  =========
-``clk_core``  slow    11,101  1.629     1.736      1.942     0.313
-``clk_core``  fast    11,101  0.685     0.734      0.804     0.119
-``clk_reg``   slow    90      0.717     0.758      0.769     0.052
-``clk_reg``   fast    90      0.301     0.320      0.336     0.035
+``clk_core``  slow    11,101  1.583     1.671      1.863     0.280
+``clk_core``  fast    11,101  0.664     0.712      0.781     0.117
+``clk_reg``   slow    90      0.957     0.988      1.013     0.056
+``clk_reg``   fast    90      0.389     0.411      0.418     0.029
 ============  ======  ======  ========  =========  ========  =========
 
 The ``clk_core`` sinks are 11,089 flops and the twelve memories. Its tree has
-2,619 buffers and 382 clock gates, and that of ``clk_reg`` 35 and 2.
+2,647 buffers and 382 clock gates, and that of ``clk_reg`` 31 and 2.
 
 Balance the chip's clock tree to the block's mean insertion delay. Treat each
 clock pin as a sink whose leaves lie that mean behind it at each corner, so that
@@ -168,16 +168,16 @@ Chains                      8, from ``scan_in[7:0]`` to ``scan_out[7:0]``
 Flops per chain             1,397 (chains 0, 1, 3, 4, 6), 1,398 (2, 5, 7)
 Lockup latches              6, one at each change of clock domain
 ``scan_en`` loads           11,575
-``scan_en`` tree            1,679 buffers, depth 8, fanout at most 8
-Latest ``scan_en`` arrival  3.522 ns slow, 1.485 ns fast
+``scan_en`` tree            1,678 buffers, depth 8, fanout at most 8
+Latest ``scan_en`` arrival  3.388 ns slow, 1.418 ns fast
 ==========================  =============================================
 
 Chains and latches are read from the placement log, and the tree from the
 ``scan_en`` report of the final timing stage. ``scan_en`` drives the scan flops,
 the clock gates' test enables and the memories' disable logic. Both modes hold
 it constant, so no timing view has an arc on it. Its tree was timed with the
-shift clocks and the 10 ns shift budget, with a setup slack of 24.826 ns and a
-hold slack of 1.011 ns at the slow corner.
+shift clocks and the 10 ns shift budget, with a setup slack of 24.931 ns and a
+hold slack of 0.995 ns at the slow corner.
 
 Memories
 --------
