@@ -20,10 +20,11 @@ buffer_ports
 
 # Keep each port on its own buffer through the later repairs
 # Hold repair at the clock tree stage once moved the core reset synchronizer's first stage onto the rst_core_n
-# port net itself. The clock ports are left to the tree, and scan_en to its own tree.
-foreach port [get_ports *] {
-    if {[get_name $port] in {clk_core clk_reg scan_en}} continue
-    set_dont_touch [get_nets -of_objects $port]
+# port net itself. The supplies stay free for the global connections, the clock ports are left to the tree, and
+# scan_en to its own tree.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {clk_core clk_reg scan_en}} continue
+    [$bterm getNet] setDoNotTouch 1
 }
 
 # Buffer long and heavy nets, then legalize
