@@ -133,3 +133,38 @@ capacitance::
     shift  slow      17.076      0.000     0.225      0.000
     shift  fast      18.197      0.000     0.073      0.000
     Placed cells 72415, area 1295649 um2, rows 2118927 um2, utilization 61.1%
+
+A sign-off run of that layout (stopped after 27 minutes, once the checks
+below had reported) passed slack (39 of 39 items), lvs, corners, parasitics,
+clocks, sdc, constrained, exceptions, macros, equiv, grid, placement and
+antenna, and failed two checks::
+
+    FAIL  crossings    8 of 9 items passed, 722 s
+        fail reset/rst_reg_n: ... stage 1 of 2 (u_register_port.reset_sync.stage[0]) must feed one
+        flip-flop of its own clock and nothing else, and feeds scan_lockup_3_3, u_register_port.reset_sync.stage[1]
+    FAIL  electrical   18 of 19 items passed, 1341 s
+        fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_core_n
+
+The first failure came back because buffers that timing-driven placement had
+put on the synchronizer's constant input hid its first stage from the
+stitching's structural test. The stitching now also finds first stages by the
+wrappers' ``stage[0]`` name and through buffers, inverters and the reset
+ports, and all five synchronizers keep their two stages together (commit
+f0f399b). The second came from hold repair at the clock tree stage, which
+moved the core reset synchronizer's first stage onto the ``rst_core_n`` port
+net beside the port buffer. The port nets are now kept from repair once the
+ports are buffered (commit ce3ea02). That first version also locked the
+supply nets, so the global connections skipped every cell added after
+placement, and the next sign-off run's grid check found 174,050 supply pins
+on no net. Only signal ports are locked now.
+
+Flow figures of the layout of commit 01ae6b4, with each corner's
+capacitance::
+
+    mode   corner setup WNS  setup TNS  hold WNS   hold TNS
+    func   slow       0.379      0.000     0.188      0.000
+    func   fast       2.725      0.000     0.083      0.000
+    shift  slow      17.446      0.000     0.289      0.000
+    shift  fast      18.344      0.000     0.087      0.000
+    Placed cells 71503, area 1295064 um2, rows 2118927 um2, utilization 61.1%
+

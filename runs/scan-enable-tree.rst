@@ -20,11 +20,11 @@ constant, so the tree is timed in sessions of its own, one corner each, with
 the shift clocks and the shift mode's input budget on ``scan_en`` and without
 the case analysis (``flow/scan_enable_report.tcl``).
 
-Figures of the layout of commit 1a10389, at the final timing stage with the
+Figures of the layout of commit ce3ea02, at the final timing stage with the
 flow's extraction::
 
-    scan_en: timing slow, depth 8, 11575 loads, fanout 8, slew 0.495 ns, latest 3.522 ns after the port, setup 24.826 ns, hold 1.011 ns, pass
-    scan_en: timing fast, depth 8, 11575 loads, fanout 8, slew 0.215 ns, latest 1.485 ns after the port, setup 27.201 ns, hold 0.329 ns, pass
+    scan_en: timing slow, depth 8, 11575 loads, fanout 8, slew 0.416 ns, latest 3.388 ns after the port, setup 24.931 ns, hold 0.995 ns, pass
+    scan_en: timing fast, depth 8, 11575 loads, fanout 8, slew 0.204 ns, latest 1.418 ns after the port, setup 27.260 ns, hold 0.354 ns, pass
 
 .. list-table::
    :header-rows: 1
@@ -32,25 +32,25 @@ flow's extraction::
 
    * - Figure
      - Before (frozen outline)
-     - After (1a10389)
+     - After (ce3ea02)
    * - Buffer levels, pin to farthest load
      - 20
      - 8
    * - Buffers and inverters
      - 1,977
-     - 1,679
+     - 1,678
    * - Latest arrival after the port, slow
      - 8.83 ns
-     - 3.52 ns
+     - 3.39 ns
    * - Latest arrival after the port, fast
      - not measured
-     - 1.49 ns
+     - 1.42 ns
    * - Setup and hold slack to the SE pins, slow
      - +20.24, +0.50 ns
-     - +24.83, +1.01 ns
+     - +24.93, +1.00 ns
    * - Setup and hold slack to the SE pins, fast
      - not measured, +0.16 ns
-     - +27.20, +0.33 ns
+     - +27.26, +0.35 ns
 
 The report fails a stage when a load is off the tree, a net drives more than
 eight loads, or a slew or load is over its limit with the flow's margins. It
