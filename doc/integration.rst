@@ -8,7 +8,7 @@ and classifies each nozzle as healthy, bubble, clog or dry. Its core runs at
 holds twelve SRAM macros.
 
 The ports and registers are specified in the interface specification. The
-figures below come from the layout that the flow of commit ce3ea02 builds.
+figures below come from the layout that the flow of commit 01ae6b4 builds.
 
 Outline and keep-out
 --------------------
@@ -219,17 +219,74 @@ driving cells. The functional models have no arc on
 Power
 -----
 
-The power figures of the block are given in the table below.
+Power is taken from the routed database with the testbench's activity
+(``make power-check``), in three runs of the testbench on the routed netlist:
+full load with the digitizer port saturated (``+test=workload``), the product
+rate of 37.5% of that (``+test=product``), and idle with the clocks running
+and no records (``+test=idle``). Each run's activity is recorded over its
+steady window and used at both corners. The typical corner (1.2 V, 25 C)
+uses the extracted wires, and the slow corner (1.08 V, 125 C) scales them by
+1.12 in capacitance and 1.02 in resistance, the ratio of the kit's maximum to
+nominal extraction rules. 99.6% of the cell pins (253,867 of 254,991) are
+annotated. The hand-off sheet's limits apply to standard-cell power.
 
 .. list-table::
-   :widths: 16 10 18 16 18 22
+   :header-rows: 1
+   :widths: 14 10 14 18 16 14 14
 
    * - Run
      - Corner
+     - Window (us)
      - Standard cells (mW)
      - Memories (mW)
      - Ratio to full load
      - Limit
+   * - Full load
+     - typical
+     - 488.0
+     - 62.488
+     - 54.982
+     -
+     -
+   * - Product rate
+     - typical
+     - 42.7
+     - 27.074
+     - 8.100
+     - 43.3%
+     - 55%
+   * - Idle
+     - typical
+     - 31.3
+     - 5.537
+     - 0.003
+     - 8.9%
+     - 15%
+   * - Full load
+     - slow
+     - 488.0
+     - 51.865
+     - 46.667
+     -
+     -
+   * - Product rate
+     - slow
+     - 42.7
+     - 22.439
+     - 6.923
+     - 43.3%
+     - 55%
+   * - Idle
+     - slow
+     - 31.3
+     - 4.524
+     - 0.018
+     - 8.7%
+     - 15%
+
+The figures come from ``make power-check`` on the layout of commit 01ae6b4,
+built from a clean checkout. The memory figures rest on the kit's Liberty
+views of the SRAM macros.
 
 Known limitations
 -----------------
