@@ -66,4 +66,22 @@ has a record beside this table.
      - 0 router
      - 1,295,623
      - 61.1%
+   * - `each corner's capacitance and the setup ECO <revised-floorplan.rst>`__ (f24916c)
+     - GDS; sign-off stopped with crossings and electrical failed
+     - +0.115; +0.356 (sign-off)
+     - 0
+     - +0.073; +0.090 (sign-off)
+     - 0
+     - 0 router
+     - 1,295,649
+     - 61.1%
+   * - `synchronizers paired, ports locked <revised-floorplan.rst>`__ (ce3ea02)
+     - GDS; sign-off failed grid and ir (unconnected supplies)
+     - +0.379
+     - 0
+     - +0.083
+     - 0
+     - 0 router
+     - 1,295,064
+     - 61.1%
 
