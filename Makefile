@@ -36,12 +36,12 @@ early: placed-def
 
 # Full sign-off from a clean checkout, with the own checks
 # SIGNOFF_FLAGS=--release applies the release bars, and --record renews runs/signoff.csv.
-# The power runs come first, because a fault of sign-off judges the power check on their reports.
+# The power runs and the flow check come first, because faults of sign-off judge those checks on their reports.
 SIGNOFF_FLAGS ?=
 signoff: final-def gds views
-	$(MAKE) power-runs
+	$(MAKE) power-runs flow-ci
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) power-ratio four-state four-state-layout scan-shift gating-final check-floorplan flow-ci
+	$(MAKE) power-ratio four-state four-state-layout scan-shift gating-final check-floorplan equivalence
 
 clean:
 	rm -rf build/flow build/signoff build/checks
