@@ -72,7 +72,10 @@ Sign-off's static drop analysis takes ideal supplies at the feed points of the
 sign-off configuration, which a script generates from the final DEF. Each rail
 is fed where a horizontal TopMetal2 strap every 100 um, from y = 50 um up, would
 cross one of its TopMetal1 pins. That gives 716 points per rail, 17 on each
-strap and 14 on each strap above the keep-out.
+strap and 14 on each strap above the keep-out. On the layout of commit
+01ae6b4, with the full-load activity of the testbench at the typical corner,
+sign-off's analysis gave a worst drop of 0.14% (1.71 mV) on ``VDD`` and 0.13%
+(1.55 mV) on ``VSS``.
 
 Give each net a TopMetal2 strap at least every 100 um over the block, with a via
 at every crossing. A coarser chip grid feeds the block at fewer points, and the
@@ -293,7 +296,7 @@ Known limitations
 
 - Sign-off's rtl check settles part of the compare points between the routed
   netlist and the RTL by 20,000 random cycles instead of a proof (1,051 of
-  36,794 on an earlier layout). The equivalence proof of the layout
+  36,794). The equivalence proof of the layout
   flow holds ``scan_en`` and ``scan_mode`` at 0 and leaves out ``scan_out``, so
   the scan paths are covered by the scan shift simulation alone.
 - Sign-off's DRC run does not check the density rules, and the layout flow adds

@@ -84,4 +84,13 @@ has a record beside this table.
      - 0 router
      - 1,295,064
      - 61.1%
+   * - `recorded sign-off run, clean checkout <release-1.0.rst>`__ (01ae6b4)
+     - GDS, full sign-off: SIGNOFF PASS, 31 checks
+     - +0.449 (sign-off)
+     - 0
+     - +0.095 (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - 1,295,064
+     - 61.1%
 

@@ -7,16 +7,16 @@ nozzle_sensor,bench_product_start_ns,2.2149e+06
 nozzle_sensor,bench_record_cycles,256
 nozzle_sensor,bench_workload_end_ns,2.729e+06
 nozzle_sensor,bench_workload_start_ns,2.21489e+06
-nozzle_sensor,cell_area_um2,1.29212e+06
-nozzle_sensor,core_area_um2,3.57997e+06
-nozzle_sensor,die_area_um2,3.66333e+06
+nozzle_sensor,cell_area_um2,1.29506e+06
+nozzle_sensor,core_area_um2,3.56921e+06
+nozzle_sensor,die_area_um2,3.65029e+06
 nozzle_sensor,excepted_endpoints,992
 nozzle_sensor,exceptions,22
-nozzle_sensor,hold_slack_ns,0.055702
+nozzle_sensor,hold_slack_ns,0.09493
 nozzle_sensor,max_delays_ns,47.8125
 nozzle_sensor,period_ns,7.8125
-nozzle_sensor,power_mw,127.205
-nozzle_sensor,setup_slack_ns,0.40211
+nozzle_sensor,power_mw,128.704
+nozzle_sensor,setup_slack_ns,0.448866
 nozzle_sensor,synth_cells,58037
 nozzle_sensor,timed_endpoints,47642
-nozzle_sensor,wire_length_um,3.96686e+06
+nozzle_sensor,wire_length_um,3.98485e+06

@@ -11,82 +11,123 @@ own clock loads templates and thresholds and reads back the baselines.
 
 ![Routed layout](runs/layout.png)
 
-The sign-off command passed (SIGNOFF PASS, 29 checks) on the layout of
-commit ffb66f1, and the project's own checks pass on the same layout. The
-design is **not declared signed off** yet: `make signoff` has not been run
-from a clean checkout, and the outline's aspect ratio is open. The open items
-are listed below and in `signoff/pending`.
+The floorplan is drawn at a readable scale in
+[runs/floorplan.png](runs/floorplan.png), with the memories, the keep-out and
+the pin edges.
+
+The sign-off command passed on the layout of commit 01ae6b4 (SIGNOFF PASS,
+31 checks passed), and every target of the hand-off sheet is met. The release run
+and its clean-checkout run are in `runs/release-1.0.rst`; `signoff/pending`
+is empty. See [Release 1.0](#release-10) for what was signed off and what
+stays open.
 
 ## Targets and measured results
 
-Figures come from the layout and RTL of commit ffb66f1 (the design files are
-unchanged since): the sign-off run of that layout (`signoff run --record`,
-whose figures the command wrote to `runs/signoff.csv`), the project's own checks (`make power-check`,
-`make four-state-layout`, `make scan-shift`, `make gating-final`,
-`make check-floorplan`) on the same layout, and the testbench's figures from
-the same run. The runs are described under `runs/`.
+Figures come from the layout that the flow of commit 01ae6b4 builds, and
+from a clean checkout of it: the sign-off run recorded in `runs/signoff.csv`
+(`signoff run --record`), the project's own checks on the same build
+(`make power-check`, `make four-state-layout`, `make scan-shift`,
+`make gating-final`, `make check-floorplan`, `make flow-ci`), and the
+testbench's figures from the same sign-off run. Later commits change only
+documents and records. The runs are described under `runs/`.
 
-| Target | Limit | Measured | From |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at the slow corner (1.08 V, 125 C) | 7.8125 ns | setup slack +0.402 ns | sign-off, slack |
-| Hold at both corners | 0 ns | +0.056 ns (fast corner) | sign-off, slack |
+| Core clock, setup at the slow corner (1.08 V, 125 C), functional mode | 7.8125 ns | +0.449 ns (fast corner +2.807 ns) | sign-off, slack |
+| Hold, functional mode | 0 ns | +0.095 ns fast, +0.221 ns slow | sign-off, slack |
+| Shift mode at 25 MHz, setup and hold | 40 ns | setup +17.49 ns slow, hold +0.109 ns fast | sign-off, slack |
 | Digitizer, result and register port budgets | 3.5, 3.1, 18 ns | held by the SDC and met | sign-off, sdc and slack |
 | Throughput, digitizer saturated | 256 cycles a record | 256 | bench, `+test=workload` |
 | Latency, tap 255 to `res_valid` | 74 cycles | 15 | bench, `+test=workload` |
-| Utilization after macros, halos, keep-out | 62% | 61.5% | `make check-floorplan` |
-| Outline | within 7 mm2, about 1.3 to 1 | 2,404.8 x 1,523.34 um die (3.66 mm2), aspect 1.59 | floorplan; aspect open |
-| Static IR drop | 3% a rail | 0.31% (3.8 mV) | sign-off, ir, fed every 100 um along the pins |
-| Idle power, standard cells at the typical corner | 15% of full load | 9.1% (5.527 of 60.990 mW) | `make power-check` |
-| Power at product rate, standard cells at the typical corner | 55% of full load | 43.4% (26.475 mW) | `make power-check` |
+| Utilization after macros, halos and keep-out | 62% | 61.1% placed (1,295,064 of 2,118,927 um2 of rows) | `make finish` |
+| Outline aspect ratio | about 1.3 to 1 | 1.290 (die 2,170.08 x 1,682.10 um) | `make check-floorplan` |
+| Die area | at most 3,663,400 um2, within 7 mm2 | 3,650,292 um2 | sign-off, goals |
+| Placed cells | about 100,000 planned | 71,503 placed, 58,037 synthesized (56,718 logic cells against the size check's 150,000) | sign-off, size |
+| Global route overflow before detailed routing | none | 0 tracks | route stage |
+| Static IR drop | 3% a rail | 0.14% (1.71 mV) on VDD, 0.13% (1.55 mV) on VSS | sign-off, ir, fed every 100 um along the TopMetal1 pins |
+| Idle power, standard cells | 15% of full load | 8.9% typical (5.537 of 62.488 mW), 8.7% slow | `make power-check` |
+| Power at product rate, standard cells | 55% of full load | 43.3% typical (27.074 mW), 43.3% slow | `make power-check` |
 | Flops behind clock gates | 92% | 97.7% (10,918 of 11,179) | `make gating-final` |
-| Scan | 8 balanced chains, every flop | 8 chains of 1,397 or 1,398 flops | `make check-floorplan`, `make scan-shift` |
+| Scan | 8 balanced chains, every flop | 8 chains of 1,397 or 1,398 flops, 6 lockup latches; shift of all chains passes | `make check-floorplan`, `make scan-shift` |
+| `scan_en` tree | a placed tree | depth 8, fanout at most 8, latest arrival 3.39 ns slow, 1.42 ns fast | timing stage |
+| Control outputs after reset | none unknown | none unknown in 1,153 samples | `make four-state-layout` |
 | Keep-out, pin sides, macro orientation, layers | as specified | met | `make check-floorplan` |
-| DRC and LVS | no marker | 0 DRC markers (main and extra rules; density not checked); LVS clean | sign-off, drc and lvs |
+| DRC and LVS | no marker | 0 DRC markers (density not checked); LVS clean | sign-off, drc and lvs |
 | Line and branch coverage | 90% | 99.5% and 99.0% | sign-off, coverage |
 | Mutants caught | 85% and 70% (control) | 100% and 95% | sign-off, mutants |
 
-Sizes: 58,037 synthesized cells (11,179 flops) and 72,264 placed cells with
-1,292,116 um2 of cell area. Standard-cell power at full load is 60.99 mW at
-the typical corner, and the memories add 55.0 mW.
+## Release 1.0
 
-## Status
+Release 1.0 is the nozzle health sensor at 64 lanes, as this commit holds it:
+the frozen RTL with its testbench, reference model and tests, the constraints
+of both modes, the layout flow with its ECO stage, and the hand-off views that
+`make views` builds from the routed layout. The LEF and the Liberty views of
+both modes at the slow and fast corners are committed under `views/`, and
+sign-off's rebuilt check proves them equal to the ones built from a clean
+checkout. The GDS, netlist, SPEF and SDC are built, not committed. The
+integration notes (`doc/integration.rst`) give the outline, pins, supplies,
+clocks, port budgets, resets, scan, power and known limitations.
 
-The RTL is frozen, and the outline was frozen from the first full pass at
-62% utilization (implementation plan, Outline). What stays open:
+What was signed off:
 
-- The aspect ratio is 1.59, not about 1.3. The memory columns fix the width,
-  and the design is smaller than the plan estimated (listed in
-  `signoff/pending`).
-- The locked limits plan 200,000 cells where the hand-off sheet plans about
-  100,000 placed cells, so the size check is looser than intended (listed in
-  `signoff/pending`).
+- `signoff run signoff/nozzle_sensor.toml --release` and `make signoff` from a
+  clean checkout, with every own check; their verdict lines are quoted in
+  `runs/release-1.0.rst`.
+- Every target in the table above, with `signoff/pending` empty.
+
+To rebuild the views from a clean checkout:
+
+```
+git clone <this repository> nozzle_sensor
+cd nozzle_sensor
+make finish views
+```
+
+The views land in `build/views/`: `nozzle_sensor.gds`, `nozzle_sensor.lef`,
+`nozzle_sensor.v`, `nozzle_sensor_slow.spef`, `nozzle_sensor_fast.spef`,
+`nozzle_sensor_func.sdc`, `nozzle_sensor_shift.sdc` and the four Liberty
+files. `make update-views` copies the LEF and Liberty over the committed ones.
+
+## Open items
+
+None of these blocks sign-off, and each is also listed in the integration
+notes where it concerns the integrator.
+
 - One control mutant survives: the lost reset of a tile's `quad_enable`
   register (`rtl/lane_tile.sv`). The register copies `pair_enable`, which
   has a reset, on every clock edge, and the clock runs during reset, so it is
-  low from the first edge of any reset and no output can show the mutant.
-  Sign-off's proof did not settle it in its time, and it has no test.
-- Global routing ends with about 210 tracks over capacity on 161 gcell edges
-  in the lane bands, which the detailed router clears with no marker.
+  low from the first edge of any reset and no output can show the mutant. It
+  has no test.
 - In sign-off's rtl check, 1,051 of 36,794 compare points of the routed
-  netlist against the RTL rest on 20,000 random cycles instead of a proof. The equivalence checker of the flow proves the routed netlist equal
-  to the RTL in full, with scan held off.
-- `make signoff` has not yet been run from a clean checkout; the sign-off run
-  above read the build in place, whose stages are stamped by content.
-- Sign-off's own power figure (127.2 mW at the typical corner, memories
-  included) is taken over the workload's steady window; density rules were
-  not checked.
+  netlist rest on random cycles instead of a proof. The flow's equivalence
+  checker proves the routed netlist equal to the RTL in full, with scan held
+  off (`make equivalence`).
+- Sign-off's DRC run does not check the density rules, and the layout has no
+  metal or active fill.
+- Capture with `scan_mode` high and `scan_en` low is not timed as a mode of its
+  own; the hand-off sheet names the functional and the shift mode only.
+- The slow-corner power scales the extracted wires by 1.12 in capacitance and
+  1.02 in resistance instead of extracting them with maximum rules, which the
+  platform does not have.
+- The SPEF views scale the extracted capacitance by corner, as sign-off does,
+  and keep one resistance. The views' extraction reads 3.1% more capacitance
+  than sign-off's on the same rules.
+- The flow's own timing, with each corner's capacitance, reads 0.07 ns less
+  setup slack than sign-off (+0.379 against +0.449 ns).
+- The testbench's Verilator build takes about 7 minutes.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command of continuous integration: reference model self-test, `signoff` on lock, design, bench and mutants, the layout flow through detailed routing with its checks, the floorplan check, an early sign-off run on the placed design, and the equivalence proof of the routed netlist |
-| `make finish` | Layout through fill, final DEF and netlist, timing at both corners and GDS (`build/flow/`) |
+| `make test` | The test command of continuous integration: reference model self-test, `signoff` on lock, design, bench, coverage and mutants, the layout flow through detailed routing with its checks, the floorplan check, an early sign-off run on the placed design, and the equivalence proof of the routed netlist |
+| `make finish` | Layout through the ECO stage, fill, final DEF and netlist, timing at both corners and GDS (`build/flow/`) |
 | `make views` | Hand-off views of the routed layout: LEF, Liberty of the functional and shift modes at the slow and fast corners, netlist, GDS, SPEF of both corners and each mode's SDC (`build/views/`). `make update-views` copies the LEF and Liberty to the committed `views/` folder |
 | `make sim` | Every testbench run on the RTL in the simulator |
 | `make power-check` | Idle, product-rate and full-load power from the routed database with the testbench's activity, at the typical and slow corners, judged against the ratio limits, with a table in `build/checks/power/power.rpt`. `make power-ratio` judges the reports that are already there |
-| `make four-state`, `make four-state-layout`, `make scan-shift` | Four-state simulation of the control outputs after reset, and the scan shift simulation of the routed netlist |
-| `make signoff` | The whole sign-off run on the routed design |
+| `make four-state`, `make four-state-layout`, `make scan-shift`, `make gating-final` | Four-state simulation of the control outputs after reset, the scan shift simulation of the routed netlist, and the clock-gated share |
+| `make check-floorplan`, `make floorplan-picture` | The floorplan and scan targets on the placed design, and the floorplan picture |
+| `make signoff` | From a clean checkout: the layout, the views, the power runs, the whole sign-off command and every own check. `SIGNOFF_FLAGS=--release` applies the release bars |
 
 `build/` holds every generated file. Make it a link to a folder outside the
 checkout if you like; every result is rebuilt from the committed files, and a
@@ -108,7 +149,8 @@ does not contain.
 | `tests/` | Test cases, four-state and scan-shift benches, and the faults that sign-off plants in the own checks (`tests/faults/`) |
 | `constraints/` | SDC by mode, clock and interface |
 | `flow/` | Layout scripts and make rules, one script per stage |
+| `views/` | The committed LEF and Liberty views, generated by `make update-views` |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
-| `scripts/` | Own checks: floorplan, flow, clock gating, power |
+| `scripts/` | Own checks: floorplan, flow, clock gating, power, views |
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
-| `runs/` | Table of runs, run records, layout picture and report excerpts |
+| `runs/` | Table of runs, run records, pictures and report excerpts |
