@@ -394,9 +394,10 @@ Measured figures
 The counts come from the trial synthesis, and the total from the sign-off
 run's size check. The lanes hold more flops than planned because each lane
 keeps its own sample register, which the multiply path needed at 7.8 ns. The
-measured size replaces the plan's estimate as the planned size: about 58,000
-synthesized cells and 72,300 placed cells, of which 10,918 of 11,179 flops
-(97.7%) are behind clock gates.
+planned size stays the hand-off sheet's estimate of about 100,000 placed
+cells. At 64 lanes, the top of its range, the design is smaller: 58,037
+synthesized cells and 71,503 placed cells in the final layout, of which
+10,918 of 11,179 flops (97.7%) are behind clock gates.
 
 The testbench measures a latency of 15 edges from the read of tap 255 to the
 rise of ``res_valid``, against 74 allowed, and 256 cycles per record with the
