@@ -93,4 +93,13 @@ has a record beside this table.
      - 0 router, 0 deck
      - 1,295,064
      - 61.1%
+   * - `release run, clean checkout <release-1.0.rst>`__ (ef712e3)
+     - GDS, release sign-off: SIGNOFF PASS, 32 checks
+     - +0.449 (sign-off)
+     - 0
+     - +0.095 (sign-off)
+     - 0
+     - 0 router, 0 deck (main rules)
+     - 1,295,064
+     - 61.1%
 

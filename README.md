@@ -15,11 +15,12 @@ The floorplan is drawn at a readable scale in
 [runs/floorplan.png](runs/floorplan.png), with the memories, the keep-out and
 the pin edges.
 
-The sign-off command passed on the layout of commit 01ae6b4 (SIGNOFF PASS,
-31 checks passed), and every target of the hand-off sheet is met. The release run
-and its clean-checkout run are in `runs/release-1.0.rst`; `signoff/pending`
-is empty. See [Release 1.0](#release-10) for what was signed off and what
-stays open.
+Release 1.0 is signed off. `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of the release commit ef712e3 ended in SIGNOFF PASS (32
+checks passed, release bars applied, figures equal to the record) with every
+own check passing, and every target of the hand-off sheet is met.
+`signoff/pending` is empty. The runs are recorded in `runs/release-1.0.rst`,
+and [Release 1.0](#release-10) says what was signed off and what stays open.
 
 ## Targets and measured results
 
@@ -70,9 +71,11 @@ clocks, port budgets, resets, scan, power and known limitations.
 
 What was signed off:
 
-- `signoff run signoff/nozzle_sensor.toml --release` and `make signoff` from a
-  clean checkout, with every own check; their verdict lines are quoted in
-  `runs/release-1.0.rst`.
+- `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
+  ef712e3, which runs `signoff run signoff/nozzle_sensor.toml --release` and
+  every own check: SIGNOFF PASS, 32 checks passed. Its verdict lines are
+  quoted in `runs/release-1.0.rst`, with those of the recorded run that wrote
+  `runs/signoff.csv`.
 - Every target in the table above, with `signoff/pending` empty.
 
 To rebuild the views from a clean checkout:
