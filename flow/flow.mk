@@ -55,8 +55,9 @@ report: place
 placed-def: place
 	@echo "placed-def: $(FLOW_DIR)/placed.def"
 
-check-floorplan: place
-	python3 scripts/check_floorplan.py $(FLOW_DIR)/placed.def
+# The placed layout gives the floorplan, the routed one the wires
+check-floorplan: route
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/placed.def --routed $(FLOW_DIR)/routed.def
 
 picture: place
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1

@@ -249,6 +249,7 @@ def trace_chains(design, sizes, chain_count):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
+    parser.add_argument("--routed", help="routed DEF whose signal wires the keep-out and layer checks read")
     parser.add_argument("--settings", default="flow/settings.tcl")
     args = parser.parse_args()
 
@@ -256,6 +257,13 @@ def main():
     settings = read_settings(args.settings)
     sizes = read_cell_sizes()
     design = read_def(args.def_file)
+
+    # Take the signal wires from the routed layout, since the placed one has none
+    if args.routed:
+        print(f"check: reading the signal wires of {args.routed}")
+        routed = read_def(args.routed)
+        design["routes"] = routed["routes"]
+        print(f"check: {len(routed['routes'])} wire pieces on {len({net for net, layer, boxes in routed['routes']})} nets")
     dbu = design["dbu"]
     die = [value / dbu for value in design["die"]]
     keepout = (die[0], die[1], die[0] + float(settings["keepout_size"]), die[1] + float(settings["keepout_size"]))
@@ -306,9 +314,13 @@ def main():
     pins_inside = [name for name, (layer, box) in design["pins"].items()
                    if box and overlaps([value / dbu for value in box], keepout)]
     checker.result("keep-out pins", not pins_inside, f"{len(pins_inside)} pins in the keep-out {pins_inside[:3]}")
-    wires_inside = {net for net, layer, boxes in design["routes"]
-                    if any(overlaps([value / dbu for value in box], keepout) for box in boxes)}
-    checker.result("keep-out wires", not wires_inside, f"{len(wires_inside)} signal nets routed in the keep-out {sorted(wires_inside)[:3]}")
+    if args.routed:
+        wires_inside = {net for net, layer, boxes in design["routes"]
+                        if any(overlaps([value / dbu for value in box], keepout) for box in boxes)}
+        checker.result("keep-out wires", bool(design["routes"]) and not wires_inside,
+                       f"{len(wires_inside)} signal nets routed in the keep-out {sorted(wires_inside)[:3]}")
+    else:
+        print("check: keep-out wires not checked, no routed DEF given")
     straps_inside = {f"{net} {layer}" for net, layer, boxes in design["special"]
                      if any(overlaps([value / dbu for value in box], keepout) for box in boxes)}
     checker.result("keep-out straps", not straps_inside, f"{len(straps_inside)} supply layers in the keep-out {sorted(straps_inside)[:3]}")
@@ -358,9 +370,15 @@ def main():
     # Routing layers
     lowest, highest = settings["signal_layers"].split("-")
     allowed_layers = LAYER_ORDER[LAYER_ORDER.index(lowest):LAYER_ORDER.index(highest) + 1]
-    used = {layer for net, layer, boxes in design["routes"]} | {layer for layer, box in design["pins"].values() if layer}
-    checker.result("routing layers", settings["signal_layers"] == "Metal1-Metal5" and used <= set(allowed_layers),
-                   f"signals on {settings['signal_layers']}, layers used {sorted(used)}")
+    pin_layers = {layer for layer, box in design["pins"].values() if layer}
+    if args.routed:
+        used = {layer for net, layer, boxes in design["routes"]} | pin_layers
+        checker.result("routing layers", settings["signal_layers"] == "Metal1-Metal5" and bool(design["routes"])
+                       and used <= set(allowed_layers),
+                       f"signals on {settings['signal_layers']}, wires and pins of the routed layout on {sorted(used)}")
+    else:
+        checker.result("pin layers", settings["signal_layers"] == "Metal1-Metal5" and pin_layers <= set(allowed_layers),
+                       f"signals on {settings['signal_layers']}, pins on {sorted(pin_layers)}; wires not checked, no routed DEF given")
 
     print(f"check: {'PASS' if checker.failures == 0 else 'FAIL'}, {checker.failures} checks failed")
     return 1 if checker.failures else 0
