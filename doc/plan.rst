@@ -393,11 +393,22 @@ Measured figures
 
 The counts come from the trial synthesis, and the total from the sign-off
 run's size check. The lanes hold more flops than planned because each lane
-keeps its own sample register, which the multiply path needed at 7.8 ns. The
-planned size stays the hand-off sheet's estimate of about 100,000 placed
-cells. At 64 lanes, the top of its range, the design is smaller: 58,037
-synthesized cells and 71,503 placed cells in the final layout, of which
-10,918 of 11,179 flops (97.7%) are behind clock gates.
+keeps its own sample register, which the multiply path needed at 7.8 ns.
+
+The planned size is corrected to the measured one: about 72,000 placed cells
+(71,503 in the final layout, from 58,037 synthesized cells), against the
+hand-off sheet's estimate of about 100,000. The estimate allowed about 1,000
+cells for each lane, as for a multiply-add of the accumulator's full 28-bit
+width. A lane needs 612 cells (96 flops, 4 clock gates and 512 gates), because
+it multiplies 12 by 8 bits into a 20-bit product and only sign-extends that
+product into its 28-bit accumulator, so the 64 lanes take 39,184 cells where
+the estimate had 64,000. Of the rest, the lane tiles outside the lanes take
+more than planned (12,272 cells against 5,600), the control units less (6,347
+against 11,000), and the layout adds 13,466 tree, scan-enable, hold and repair
+cells against 15,000. Nothing is added to reach the estimate, and nothing is left out to
+fall below it. 10,918 of the 11,179 flops (97.7%) are behind clock gates. The
+sign-off size check still reads the specification's planned size of 100,000
+cells and allows 1.5 times that.
 
 The testbench measures a latency of 15 edges from the read of tap 255 to the
 rise of ``res_valid``, against 74 allowed, and 256 cycles per record with the
