@@ -236,9 +236,10 @@ point. The class is the first match in this order:
    * - healthy (0)
      - otherwise
 
-All comparisons are exact on signed integers. The thresholds are read in the
-cycle in which the classifier decides, so a register write applies from the
-next decision.
+All comparisons are exact on signed integers. The classifier samples the
+thresholds and shifts at edge E + 11, where E is the edge that reads the
+record's tap 255, so a register write that the core performs at an earlier
+edge applies to that record.
 
 Baseline word
 ~~~~~~~~~~~~~
@@ -305,6 +306,35 @@ its tap 128, and writes it back after its decision. That read always follows
 the previous record's write-back, so two records of one nozzle in a row see
 each other's update.
 
+Baseline hold
+~~~~~~~~~~~~~
+
+Added in release 1.1. While ``BASELINE_HOLD`` (bit 0 of ``CONTROL``) is 1, no
+record writes its nozzle's baseline word, healthy or not. Every record is
+still classified against the stored word and its result leaves on the result
+port as before, and the baselines can still be read and written through the
+register port. Use it to stop the baselines from learning while the head is
+purged or warmed up. Clearing the bit resumes the updates from the next
+record decided.
+
+A record samples the bit at its decision edge, which is edge E + 12, where E
+is the edge that reads the record's tap 255. This is one edge after the
+thresholds are sampled, and with ``res_ready`` high and the queue empty it is
+3 edges before the record's ``res_valid`` rises. The record is held when the
+bit is 1 at that edge, that is, when the write that set it took effect at an
+earlier edge.
+
+The core performs a write to ``CONTROL`` at one ``clk_core`` edge W, after
+``reg_req`` rises and before ``reg_ack`` rises. A record whose decision edge
+comes after W sees the new value, and one decided at W or earlier sees the old
+value. Seen from the ports, a record decided before the write's ``reg_req``
+rose is not affected, and a record decided after its ``reg_ack`` rose is.
+Records decided in between see either value, but records are decided in
+order, so the first record that sees the new value is followed only by
+records that see it too, until the next write. The next record of a held
+record's nozzle sees the word unchanged, unless a register write to that word
+lands in between.
+
 Result port
 ~~~~~~~~~~~
 
@@ -364,6 +394,10 @@ Register map
      - ``DISCARDS``
      - RW
      - bits 15:0, discarded beats and sets, saturating at 0xFFFF; any write clears it; reset 0
+   * - 0x0004
+     - ``CONTROL``
+     - RW
+     - ``BASELINE_HOLD`` in bit 0, which stops baseline updates (see Baseline hold); reset 0; added in release 1.1
    * - 0x1000 + 256g + t
      - ``TEMPLATE``
      - W
@@ -377,9 +411,12 @@ Register map
      - RW
      - bits 63:32 of nozzle n's baseline word
 
-Unlisted bits read as 0. A shift or multiple field written as 0 is stored as 1.
-Reads of ``TEMPLATE`` and of unlisted addresses return 0, and writes to
-unlisted addresses are acknowledged and ignored.
+The registers at 0x0000 to 0x0004 are the control registers. Unlisted bits
+read as 0 and are ignored when written. A shift or multiple
+field written as 0 is stored as 1. Reads of ``TEMPLATE`` and of unlisted
+addresses return 0, and writes to unlisted addresses are acknowledged and
+ignored. A read of ``CONTROL`` returns ``BASELINE_HOLD`` in bit 0 as it stands
+when the core performs the read.
 
 Template writes
 ~~~~~~~~~~~~~~~
@@ -438,7 +475,19 @@ Requests that meet
    * - Beat with ``dig_first`` low and no open set
      - The beat is discarded and ``DISCARDS`` counts one.
    * - Thresholds changed while records run
-     - Used from the next decision.
+     - Used by every record whose thresholds are sampled (edge E + 11) after
+       the edge at which the core performs the write.
+   * - ``CONTROL`` write while records run (release 1.1)
+     - Each record samples ``BASELINE_HOLD`` at its decision edge, E + 12.
+       Records decided after the edge at which the core performs the write
+       take the new value, earlier ones the old (see Baseline hold).
+   * - Register baseline access to the nozzle of a held record (release 1.1)
+     - The classifier still reads the word at tap 128 and holds it until its
+       decision, so the access waits as in Baseline access. No write-back
+       follows, so a waiting write lands after the decision and stands, and a
+       waiting read returns the word unchanged.
+   * - ``BASELINE_LO`` write while ``BASELINE_HOLD`` is 1 (release 1.1)
+     - Written as usual. The hold stops only the classifier's write-backs.
 
 Resets
 ------
@@ -458,8 +507,10 @@ running.
      - Sampled by ``clk_core``: the core enters reset at the second edge at
        which ``rst_core_n`` is seen low, and leaves it at the second edge at
        which it is seen high. The banks, the sequencer, the pipeline and the
-       queue are emptied, and the control registers and ``DISCARDS`` return to
-       their reset values. ``dig_ready`` and ``res_valid`` are low in reset.
+       queue are emptied, and the control registers (``CONTROL`` among them)
+       and ``DISCARDS`` return to their reset values, so ``BASELINE_HOLD`` is 0
+       and baseline updates resume. ``dig_ready`` and ``res_valid`` are low
+       in reset.
        Memory contents (templates and baselines) are kept. A memory write
        issued before the core entered reset is complete, and none is issued
        after, because the memories' pins change only at clock edges.
@@ -467,7 +518,8 @@ running.
      - 4 ``clk_reg`` cycles
      - Asserts at once and releases at the second ``clk_reg`` edge at which it
        is seen high. ``reg_ack`` falls, and the register side forgets the
-       request. The core's state is left alone. An access that the core has
+       request. The core's state is left alone, ``CONTROL`` included. An
+       access that the core has
        already taken is completed in the core with its own address and data,
        and a new request waits until that access has finished.
 
