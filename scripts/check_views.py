@@ -405,6 +405,7 @@ def main():
     parser.add_argument("--tied", nargs="*", default=[],
                         help="MODE=PATTERN: outputs that the design ties off in that mode, so they carry no arc")
     parser.add_argument("--files", nargs="*", default=[], help="further views that must exist and not be empty")
+    parser.add_argument("--same-lef", help="an earlier release's LEF, which the new one must equal but for comments")
     args = parser.parse_args()
     check = Checker()
     tied = {}
@@ -431,6 +432,23 @@ def main():
                  f"{len(ports)} port bits in {netlist}" + differences(signals - ports, ports - signals))
 
     check_lef(check, os.path.join(args.views_dir, f"{args.top}.lef"), args.top, width, height, pins)
+
+    # Hold the abstract to the earlier release's, outline, pins and obstructions alike
+    if args.same_lef:
+        def statements(path):
+            if not os.path.exists(path):
+                return None
+            with open(path) as text:
+                return [line.rstrip() for line in text if line.strip() and not line.lstrip().startswith("#")]
+        built = statements(os.path.join(args.views_dir, f"{args.top}.lef"))
+        earlier = statements(args.same_lef)
+        changed = None
+        if built is not None and earlier is not None:
+            changed = next((index for index, (new, old) in enumerate(zip(built, earlier)) if new != old),
+                           None if len(built) == len(earlier) else min(len(built), len(earlier)))
+        check.result("lef equals the earlier release's", built is not None and earlier is not None and changed is None,
+                     f"{len(built or [])} statements against {len(earlier or [])} in {args.same_lef}"
+                     + (f", first difference at statement {changed + 1}" if changed is not None else ""))
 
     # Read each mode's constraints and its timing views
     delays = {}
