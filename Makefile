@@ -6,6 +6,7 @@ SIGNOFF_CORES ?= 8
 include flow/flow.mk
 -include flow/checks.mk
 -include flow/views.mk
+include eco/baseline_hold/eco.mk
 
 .PHONY: test model-test sim bench-signoff early signoff clean
 
