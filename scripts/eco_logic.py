@@ -571,6 +571,12 @@ def main():
         patched, cells, sources, {port: value for port, value in constants.items() if port in patched.inputs}, functions)
     say(f"simulated {width} vectors, undriven inputs: database {len(database_undriven)}, patched {len(patched_undriven)}")
 
+    # Simulate both again with the constant ports free, so that a reused net also equals in the other modes
+    # (scan_mode selects the raw reset, for one), which the equivalence proofs with the constants cannot show.
+    database_free, _ = simulate(database, cells, sources, {}, functions)
+    patched_free, _ = simulate(patched, cells, sources, {}, functions)
+    say(f"simulated {width} vectors again with {', '.join(sorted(constants)) or 'no port'} free")
+
     # Compare the endpoints that both netlists hold
     database_points = endpoints(database, cells)
     patched_points = endpoints(patched, cells)
@@ -610,13 +616,12 @@ def main():
         for pin in cells[master].clock_pins:
             if pin in pins:
                 clock_nets.add(pins[pin])
-    steered = constant_cone(database, cells, [database.net(port) for port in constants])
     patched_steered = constant_cone(patched, cells, [patched.net(port) for port in constants if port in patched.inputs])
     index = defaultdict(list)
     for net, value in database_values.items():
-        if net in clock_nets or net in steered or net not in database.driver and not net.startswith("1'b"):
+        if net in clock_nets or net not in database.driver and not net.startswith("1'b"):
             continue
-        index[value].append(net)
+        index[(value, database_free[net])].append(net)
 
     locations = read_locations(arguments.def_file) if arguments.def_file else {}
     dbu = 1000.0
@@ -666,8 +671,8 @@ def main():
     def map_net(net, near):
         if net in mapping:
             return mapping[net]
-        value = patched_values[net]
-        if net in patched_steered and value in (0, sources.mask):
+        value = (patched_values[net], patched_free[net])
+        if net in patched_steered and value[0] in (0, sources.mask) and value[1] == value[0]:
             raise SystemExit(f"eco: patched net {net} is held constant only by the constant ports, and a tie "
                              "cell of the database would stand in for it")
         if value in index:

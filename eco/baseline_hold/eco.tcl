@@ -6,6 +6,7 @@ set timing_scenes 1
 set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/clock_report.tcl
 
 set eco_dir build/eco/baseline_hold
 set block [ord::get_db_block]
@@ -228,6 +229,26 @@ proc clock_leaves {net target} {
     return $leaves
 }
 
+# Count the buffers and inverters between a clock net and its port
+proc clock_depth {net} {
+    for {set level 0} {$level < 64} {incr level} {
+        if {[llength [$net getBTerms]] > 0} {
+            return $level
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+            return -1
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return -1
+}
+
 # Walk a clock net back to its port, and fail on any cell other than a buffer or an inverter pair
 proc clock_path_to_port {net port} {
     set buffers 0
@@ -264,13 +285,28 @@ proc clock_path_to_port {net port} {
     error "eco: clock net [$net getName] is more than 64 cells from $port"
 }
 
-# Drive the loads of a new gate through one delay cell, in place of the buffer that the tree builder put below
-# every small gate. A sink right on the gate's output led its neighbours by 0.34 ns at the slow corner, and by
-# 0.25 ns behind a sg13g2_buf_1 with a single load.
-set gate_buffer_master sg13g2_dlygate4sd1_1
+proc is_clock_gate {inst} {
+    regexp {^sg13g2_(s)?lgcp_} [[$inst getMaster] getName]
+}
+
+# Drive the loads of a new gate through the same buffer as its sibling gate's, which the tree builder put below
+# every small gate, so that its registers' clock arrives with the sibling's. A gate with no sibling takes a
+# delay cell: a sink right on a gate's output led its neighbours by 0.34 ns at the slow corner.
+set gate_siblings [dict create]
+set gate_targets [dict create]
 set gate_buffers [dict create]
 proc gate_buffer {gate pin} {
-    global block db new_insts added gate_buffers gate_buffer_master
+    global block db new_insts added gate_buffers gate_siblings
+    set gate_buffer_master sg13g2_dlygate4sd1_1
+    if {[dict exists $gate_siblings [$gate getName]]} {
+        set sibling [dict get $gate_siblings [$gate getName]]
+        set loads [lmap iterm [[[$sibling findITerm GCLK] getNet] getITerms] {
+            expr {[$iterm isInputSignal] ? [[[$iterm getInst] getMaster] getName] : [continue]}
+        }]
+        if {[llength $loads] == 1 && [regexp {^sg13g2_buf_} [lindex $loads 0]]} {
+            set gate_buffer_master [lindex $loads 0]
+        }
+    }
     if {[dict exists $gate_buffers $gate]} {
         set buffer [dict get $gate_buffers $gate]
     } else {
@@ -323,6 +359,88 @@ proc hook_clock {entry} {
         error "eco: no clock leaf $origin has room for another sink"
     }
     lassign [lindex [lsort -real -index 0 $leaves] 0] far leaf sinks
+
+    # A new gate takes the leaf whose clock, with the gate and the buffer below it, reaches its registers as the
+    # mean of its unit's registers. The offset from a gate's clock pin to its registers is measured at the
+    # nearest gate of the unit, whose buffer master the new gate also takes.
+    if {[regexp {^(.*)/[^/]+/[^/]+$} [$inst getName] -> unit] && [is_clock_gate $inst]} {
+        set scene [lindex $::scenes 0]
+        set clock_name [dict get $clock port]
+        set siblings {}
+        set unit_arrivals {}
+        foreach other [$block getInsts] {
+            if {[string first "$unit/" [$other getName]] != 0 || $other eq $inst} continue
+            if {[is_clock_gate $other]} {
+                lappend siblings [list [distance [center_of $other] [center_of $inst]] $other]
+            } elseif {[$other findITerm CLK] ne "NULL" && [[$other getMaster] isSequential]} {
+                set arrival [clock_arrival [sta::db_to_sta_pin [$other findITerm CLK]] $clock_name $scene]
+                if {$arrival ne ""} {
+                    lappend unit_arrivals $arrival
+                }
+            }
+        }
+        if {[llength $siblings] > 0 && [llength $unit_arrivals] > 0} {
+            set offset 0.0
+            # Take the smallest offset of the unit's nearest gates, since the new gate drives one buffer and the
+            # others may drive a deeper tree
+            set sibling ""
+            foreach candidate [lrange [lsort -real -index 0 $siblings] 0 7] {
+                set other [lindex $candidate 1]
+                set gate_arrival [clock_arrival [sta::db_to_sta_pin [$other findITerm CLK]] $clock_name $scene]
+                set register_arrivals {}
+                set nets [list [[$other findITerm GCLK] getNet]]
+                while {[llength $nets] > 0} {
+                    set next {}
+                    foreach net $nets {
+                        foreach iterm [$net getITerms] {
+                            if {![$iterm isInputSignal]} continue
+                            set load [$iterm getInst]
+                            if {[regexp {^sg13g2_buf_} [[$load getMaster] getName]]} {
+                                lappend next [output_net $load]
+                            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                                set arrival [clock_arrival [sta::db_to_sta_pin $iterm] $clock_name $scene]
+                                if {$arrival ne ""} {
+                                    lappend register_arrivals $arrival
+                                }
+                            }
+                        }
+                    }
+                    set nets $next
+                }
+                if {$gate_arrival eq "" || [llength $register_arrivals] == 0} continue
+                set gate_offset [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals] - $gate_arrival}]
+                if {$sibling eq "" || $gate_offset < $offset} {
+                    set sibling $other
+                    set offset $gate_offset
+                }
+            }
+            set target [expr {[tcl::mathop::+ {*}$unit_arrivals] / [llength $unit_arrivals]}]
+            set scored {}
+            foreach entry [lrange [lsort -real -index 0 $leaves] 0 39] {
+                lassign $entry leaf_far leaf_net leaf_sinks
+                set sink ""
+                foreach iterm [$leaf_net getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        set sink $iterm
+                        break
+                    }
+                }
+                set arrival [clock_arrival [sta::db_to_sta_pin $sink] $clock_name $scene]
+                if {$arrival eq ""} continue
+                set error [expr {abs($arrival + $offset - $target)}]
+                lappend scored [list [expr {$error + $leaf_far / double($dbu) * 0.0005}] $entry $arrival]
+            }
+            if {$sibling ne "" && [llength $scored] > 0} {
+                lassign [lindex [lsort -real -index 0 $scored] 0] score entry arrival
+                lassign $entry far leaf sinks
+                dict set ::gate_siblings [$inst getName] $sibling
+                dict set ::gate_targets [$inst getName] [list $target $clock_name $scene]
+                set origin [format "%s, arrival %.3f ns at %s, %.3f ns with the offset %.3f of %s, against the unit's mean %.3f" \
+                    $origin $arrival $scene [expr {$arrival + $offset}] $offset [$sibling getName] $target]
+            }
+        }
+    }
+
     set path ""
     if {[dict exists $clock port]} {
         set path ", path to the port: [clock_path_to_port $leaf [dict get $clock port]]"
@@ -356,6 +474,32 @@ while {[llength $pending] > 0} {
     set pending $waiting
 }
 place_near_neighbours [lmap inst $new_insts {expr {[$inst getName] in $sequential_names ? [continue] : $inst}}]
+
+# Size the buffer below each new gate so that its registers' clock comes closest to its unit's mean arrival
+foreach {gate buffer} $gate_buffers {
+    if {![dict exists $gate_targets [$gate getName]]} continue
+    lassign [dict get $gate_targets [$gate getName]] target clock_name scene
+    set sinks [lmap iterm [[[$buffer findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set first [[$buffer getMaster] getName]
+    set best ""
+    foreach master {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
+        $buffer swapMaster [$db findMaster $master]
+        set arrivals [lmap iterm $sinks {clock_arrival [sta::db_to_sta_pin $iterm] $clock_name $scene}]
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        if {$best eq "" || abs($mean - $target) < [lindex $best 0]} {
+            set best [list [expr {abs($mean - $target)}] $master $mean]
+        }
+    }
+    lassign $best error master mean
+    $buffer swapMaster [$db findMaster $master]
+    dict incr added $first -1
+    dict incr added $master
+    if {[dict get $added $first] == 0} {
+        dict unset added $first
+    }
+    note [format "clock buffer %s below %s is %s: registers at %.3f ns at %s before routing, against the unit's mean %.3f" \
+        [$buffer getName] [$gate getName] $master $mean $scene $target]
+}
 
 # Trace the scan chains from their inputs, through lockup latches
 # Timing repair treated the scan data pins as any other load, so a chain can also pass buffers, delay cells and
@@ -720,23 +864,36 @@ if {$failures > 0} {
         }
     }
     set new_nets [dict get $patch nets]
+    set reached {}
     foreach inst $new_insts {
         foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND CLOCK}} continue
+            if {[$iterm isOutputSignal]} {
                 lappend new_nets [[$iterm getNet] getName]
+            } else {
+                lappend reached [[$iterm getNet] getName]
             }
         }
     }
+    set net_flags {}
     foreach net [$block getNets] {
         if {[$net getName] ni $new_nets} {
-            lappend held $net [$net isDoNotTouch]
+            lappend net_flags $net [$net isDoNotTouch]
             $net setDoNotTouch 1
         }
     }
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin $eco_setup_margin
+
+    # Free the old nets that reach a new cell's pin for hold repair alone, which buffers the new load by itself
+    # (the scan data pin of a new flop, behind an old flop of its chain, for one).
+    foreach net [$block getNets] {
+        if {[$net getName] in $reached} {
+            $net setDoNotTouch 0
+        }
+    }
     repair_timing -hold -hold_margin $eco_hold_margin
-    foreach {object flag} $held {
+    foreach {object flag} [concat $held $net_flags] {
         $object setDoNotTouch $flag
     }
     set resized {}
@@ -755,18 +912,31 @@ if {$failures > 0} {
 }
 
 # Count the old cells that moved, changed master or went
+# Fill cells that legalization pushed aside count apart, since they carry no logic and fill is laid again.
 set moved 0
+set fill_moved 0
+set changed_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $start_cells $name]} {
-        if {[dict get $start_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-            incr moved
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {[dict get $start_cells $name] ne $now} {
+            if {[[$inst getMaster] isFiller]} {
+                incr fill_moved
+            } else {
+                incr moved
+                lappend changed_cells "$name [dict get $start_cells $name] -> $now"
+            }
         }
         dict unset start_cells $name
     }
 }
 incr moved [dict size $start_cells]
 note "cells moved or removed: $moved"
+note "fill cells moved aside: $fill_moved"
+foreach entry [lrange [concat $changed_cells [lmap name [dict keys $start_cells] {list $name removed}]] 0 19] {
+    note "  $entry"
+}
 
 # Fill the gaps again and connect the supplies
 filler_placement $fill_cells
