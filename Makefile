@@ -1,7 +1,7 @@
 # Nozzle health sensor
 
 SIGNOFF_CONFIG := signoff/nozzle_sensor.toml
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 7
 
 include flow/flow.mk
 -include flow/checks.mk
@@ -11,7 +11,7 @@ include eco/baseline_hold/eco.mk
 .PHONY: test model-test sim bench-signoff early signoff clean
 
 # Continuous integration: model, bench, flow through routing, early sign-off
-test: model-test bench-signoff flow-ci check-floorplan early equivalence
+test: model-test bench-signoff flow-ci check-floorplan early equivalence eco-ci
 
 model-test:
 	python3 model/test_model.py
@@ -35,14 +35,24 @@ bench-signoff:
 early: placed-def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early build/flow/placed.def --out build/signoff/early
 
-# Full sign-off from a clean checkout, with the own checks
+# Full sign-off of both releases from a clean checkout, with the own checks
 # SIGNOFF_FLAGS=--release applies the release bars, and --record renews runs/signoff.csv.
-# The power runs and the flow check come first, because faults of sign-off judge those checks on their reports.
+# Both layouts are built first, and the two sign-off runs then go side by side, each with its own cores.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 2
 signoff: final-def gds views
+	$(MAKE) eco-views
+	$(MAKE) -j $(SIGNOFF_JOBS) --output-sync=line signoff-1.0 signoff-1.1
+
+# The power runs and the flow check come first, because faults of sign-off judge those checks on their reports.
+.PHONY: signoff-1.0 signoff-1.1
+signoff-1.0:
 	$(MAKE) power-runs flow-ci
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) power-ratio four-state four-state-layout scan-shift gating-final check-floorplan equivalence
+
+signoff-1.1:
+	$(MAKE) eco-signoff
 
 clean:
 	rm -rf build/flow build/signoff build/checks

@@ -15,7 +15,8 @@ def main():
     with open(args.design) as text:
         design = json.load(text)
 
-    # Point the sources, the bench and the model into the copy
+    # Point the sources, the bench and the model into the copy, and leave the constraints and the flow, which the
+    # change does not touch
     def moved(path):
         return os.path.join(args.folder, path)
 
@@ -25,8 +26,6 @@ def main():
     bench["files"] = [moved(path) for path in bench["files"]]
     bench["inc"] = [moved(path) for path in bench["inc"]]
     design["model"] = moved(design["model"])
-    design["flow"]["sdc"] = [moved(path) for path in design["flow"]["sdc"]]
-    design["flow"]["config"] = moved(design["flow"]["config"])
 
     for path in design["files"] + bench["files"] + [design["model"]]:
         if not os.path.exists(path):

@@ -6,7 +6,7 @@ ECO_PATCH := eco/baseline_hold/baseline_hold.patch
 ECO_CONFIG := signoff/nozzle_sensor_baseline_hold.toml
 ECO_MAKE := $(MAKE) --no-print-directory -C $(ECO_SOURCE)
 
-.PHONY: eco-source eco-install eco-views eco-update-views eco-checks eco-power eco-floorplan eco-bench eco-signoff
+.PHONY: eco-source eco-install eco-views eco-update-views eco-checks eco-power eco-floorplan eco-bench eco-ci eco-signoff
 
 # Copy the project and apply the patch
 # The copy is laid again from the checkout on every call, so that the patch always meets the released files. Its own
@@ -115,6 +115,11 @@ eco-checks: eco-install
 # The patched design and bench, as continuous integration runs them
 eco-bench: eco-source
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/eco_bench
+
+# Continuous integration of release 1.1: the patched model and bench, the ECO through routing and its proof
+eco-ci: eco-bench eco-equivalence
+	@$(ECO_MAKE) model-test
+	python3 scripts/check_floorplan.py $(ECO_DIR)/final.def --routed $(ECO_DIR)/final.def
 
 # Sign-off of release 1.1
 eco-signoff: eco-views
