@@ -3,11 +3,12 @@ Design review
 
 The implementation plan was reviewed against the partition hand-off sheet
 before any RTL was written, by working concrete cases through it. A second
-reading of the plan added cases D1 to D5, and a review of the revised
-floorplan (record banks at the top of the spine, outline of 1.3 to 1) added
-cases F1 to F5. Each row gives the failing case, its
-severity, the fix now in the specification or the plan, and the testbench run
-or flow run that covers it. Testbench runs are named by their plusargs, and
+reading of the plan added cases D1 to D5, a review of the revised floorplan
+(record banks at the top of the spine, outline of 1.3 to 1) added cases F1 to
+F5, and a review of the baseline hold of release 1.1, against the hand-off
+sheet, the changed specification and the RTL patch, added cases H1 to H5.
+Each row gives the failing case, its severity, the fix now in the
+specification or the plan, and the testbench run or flow run that covers it. Testbench runs are named by their plusargs, and
 flow figures come from the runs recorded under ``runs/``.
 
 .. list-table::
@@ -209,3 +210,64 @@ flow figures come from the runs recorded under ``runs/``.
        utilization. The plan states the keep-out in die coordinates, and the
        floorplan check uses the same box.
      - Floorplan check (keep-out cells, pins, wires and straps)
+   * - H1
+     - The first patch clocked the hold flop from the read-data gate and
+       opened that gate for the hold write and in reset. A read of
+       ``SCORE_FLOOR`` whose done level reached the register side just before
+       ``rst_core_n`` fell then had ``done_rdata`` reloaded with the
+       classifier's word at the first edge in reset, and ``reg_ack`` rose with
+       that word instead of the floor. The released bench failed
+       ``+test=reset_cross +seed=11`` on it.
+     - high
+     - The hold flop has a clock gate of its own, opened by the hold write
+       and in reset like the other control registers' gates. The read-data
+       gate is as in release 1.0.
+     - ``+test=reset_cross +seed=11`` on the patched RTL
+   * - H2
+     - The released testbench treats 0x0004 as an unused address and has no
+       model of the hold, so it fails on the patched RTL and covers nothing of
+       the change.
+     - medium
+     - The patch carries the testbench and reference model changes with the
+       RTL: ``CONTROL`` reads and writes, held records of each class, writes
+       meeting records in flight, each reset alone with the bit set.
+     - ``+test=registers``, ``+test=baseline``, ``+test=reset_core``,
+       ``+test=reset_reg`` on the patched design
+   * - H3
+     - The thresholds are sampled at edge E + 11 and the hold bit at E + 12,
+       but the specification said the thresholds are read when the
+       classifier decides. A ``SCORE_FLOOR`` write performed at E + 11 was
+       expected by the specification to apply to that record, and the RTL
+       used the old floor.
+     - low
+     - The specification states both sampling edges (Classification,
+       Baseline hold and Requests that meet). No RTL change.
+     - ``+test=registers``, ``+test=baseline``
+   * - H4
+     - The specification said a held record's next record sees the word
+       unchanged, although a register write that waited behind the held
+       record lands before the next record's read and stands.
+     - low
+     - The sentence now names that exception.
+     - ``+test=baseline`` (register access to a held record's nozzle)
+   * - H5
+     - ``CONTROL`` was not named a control register, so the 16-cycle
+       acknowledge bound and the rule that a core reset can undo an
+       acknowledged control write did not clearly apply to it.
+     - low
+     - The register map names 0x0000 to 0x0004 the control registers, and
+       the Resets table names ``CONTROL`` among them.
+     - ``+test=reset_core``, ``+test=reset_cross``
+
+The review of release 1.1 also worked these cases and found them as
+specified: a ``CONTROL`` write meeting a record before its baseline read,
+between the read and its decision, at its decision edge, between the decision
+and the write-back and after it, both setting and clearing; ``rst_core_n``
+alone with the bit set (cleared, updates resume); ``rst_reg_n`` alone (the bit
+kept, an access already taken completes); a hold write at the edge at which
+the core enters reset (undone, then performed again after the reset); a
+``BASELINE_LO`` read or a ``BASELINE_HI`` and ``BASELINE_LO`` write to a held
+record's nozzle; scan shift of the new flop through its gate's test enable;
+reads of ``CONTROL`` with bits 31:1 written as ones; two records of one nozzle
+in a row with the bit changing between them; and the register port's read
+data after a ``CONTROL`` write, which ``reg_rdata`` does not load.

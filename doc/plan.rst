@@ -339,6 +339,70 @@ The RTL is frozen from the first full pass on. A later RTL change needs a
 reason from a report, a review finding or a failing test, and the commit that
 makes it gives that reason.
 
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds the baseline hold (interface specification, Baseline hold)
+to the routed database of release 1.0, which stays as it is. Make rebuilds the
+1.0 database from the released RTL and flow, and the change reaches it as an
+ECO. The RTL, reference model and testbench changes form one patch, which make
+applies to a copy of the project under ``build/``, and a script adds the new
+logic to the routed database.
+
+The register file gains the flop ``baseline_hold`` with a clock gate of its
+own, opened by the hold write and in reset like the other control registers'
+gates, the decode of address 0x0004 and bit 0 of the read multiplexer. The
+classifier takes the bit into ``decide_healthy``, which enables both the
+update gate and the write-back, so a held record costs no update power.
+Synthesized with the released script, the register file grows by 14 cells
+(457 against 443), namely the flop, its gate and 12 gates. The classifier's
+change adds one input to one gate. The other differences between the two
+syntheses come from flat synthesis mapping unchanged logic slightly
+differently.
+
+No tool computes a functional patch, so the ECO finds the new logic by query
+(``scripts/eco_logic.py``). It simulates the routed 1.0 netlist and the
+patched synthesized netlist on 4,096 random vectors, with register outputs,
+ports and memory outputs matched by name and scan held off. An endpoint (a
+flop's data or reset pin, a clock gate's enable, a memory input or an output
+port) whose values differ, or that only the patched netlist has, is changed.
+Its cone is copied from the patched netlist back to the first nets whose
+values equal a net of the routed netlist, and those nets are reused. Equal
+values on random vectors are not a proof, so the routed result is proved
+equal to the patched RTL afterwards.
+
+The layout script (``eco/baseline_hold/eco.tcl``) clears the fillers under the
+new cells, places each new cell at the centre of its pins with every start cell
+locked during legalization, and fills again. The new clock gate hangs on the
+nearest leaf of the ``clk_core`` tree that is behind no gate and has fewer than
+eight sinks, and the new flop on the gate's output through a delay cell that
+brings its clock arrival within 0.15 ns of its neighbours'. The flop goes into
+the shortest chain behind the nearest flop of its clock. Its scan enable and
+the gate's test enable take one new leaf buffer of the ``scan_en`` tree,
+because no net of the tree with room lies within 100 um. The changed nets are
+rerouted incrementally, and repair is limited to the new cells' nets. The
+gates that the new logic replaces lose their loads but stay in place, because
+the placement is frozen.
+
+The sign-off goals of the ECO are set from the patch's P = 14 synthesized
+cells before it runs. The ECO may need each of them once as in the patch and
+once more where resynthesis mapped a cone differently from the routed
+netlist, and then one buffer or delay cell for each for repair and for the
+clock and scan-enable hookups, so ``cells_added`` is at most 4P = 56. Each
+added cell has at most five signal pins, and the router may move about as
+many neighbouring nets again to make room, so ``nets_rerouted`` is at most
+2 x 5 x 56 = 560. No start cell may move or go (``cells_moved`` and
+``cells_removed`` are 0).
+
+The 1.0 layout holds no spare cells, so a metal-only change was not possible,
+and this ECO changes the base layers where the new cells stand. A later
+release should place spare cells after global placement, with inputs tied and
+marked dont_touch (flops left free for the tree builder): about 1% of the
+cells, in clusters of a scan flop, a clock gate, a 2-input multiplexer and two
+each of inverters and 2-input NAND, NOR and AND gates. The clusters belong
+beside the register file, the sequencer and the classifier in the north and
+classifier bands, and at each band of the spine, where control changes land.
+
 Measured figures
 ----------------
 
