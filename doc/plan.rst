@@ -373,10 +373,11 @@ equal to the patched RTL afterwards.
 
 The layout script (``eco/baseline_hold/eco.tcl``) clears the fillers under the
 new cells, places each new cell at the centre of its pins with every start cell
-locked during legalization, and fills again. The new clock gate hangs on the
-nearest leaf of the ``clk_core`` tree that is behind no gate and has fewer than
-eight sinks, and the new flop on the gate's output through a delay cell that
-brings its clock arrival within 0.15 ns of its neighbours'. The flop goes into
+locked during legalization, and fills again. The new clock gate hangs on a
+leaf of the ``clk_core`` tree that is behind no gate and has fewer than eight
+sinks, chosen among the nearest so that its register's clock comes closest to
+the mean arrival of the register file's registers. The buffer or delay cell
+between the gate and its flop is sized to the same end. The flop goes into
 the shortest chain behind the nearest flop of its clock. Its scan enable and
 the gate's test enable take one new leaf buffer of the ``scan_en`` tree,
 because no net of the tree with room lies within 100 um. The changed nets are
