@@ -10,7 +10,7 @@ from collections import defaultdict
 REQUIRED_SHARE = 0.92
 CLOCK_GATE = "sg13g2_slgcp_1"
 FLOP = re.compile(r"^sg13g2_s?df")
-PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv)_\d+$")
+PASS_THROUGH = re.compile(r"^sg13g2_(buf_\d+|inv_\d+|dlygate4sd\d_1)$")
 LIBERTY = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
                        "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
 
