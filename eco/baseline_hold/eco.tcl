@@ -54,10 +54,16 @@ extract_parasitics -ext_model_file $extraction_rules
 write_spef $eco_dir/before.spef
 read_corner_parasitics $eco_dir/before.spef
 set rules_before [dict create]
+set setup_before [dict create]
 foreach scene $scenes {
     note "before [scene_summary $scene]"
     dict set rules_before $scene [rule_misses $scene]
+    dict set setup_before $scene [worst_slack -max -scene $scene]
 }
+
+# A path through the new cells may not become the worst of its scene, so it is repaired up to the scene's worst
+# setup slack before the change
+set change_setup_margin [tcl::mathfunc::min {*}[dict values $setup_before]]
 
 # Note every cell's master and place, every net's pins, the pins of the block and its outline
 set before [dict create]
@@ -816,7 +822,8 @@ proc route_changed {snapshot round} {
 
 # Time the change on extracted wires: new rule misses, and paths through new cells that miss setup or hold
 proc check_change {round} {
-    global eco_dir extraction_rules scenes rules_before start_cells
+    global eco_dir extraction_rules scenes rules_before start_cells setup_before
+    set ::weak_paths 0
     extract_parasitics -ext_model_file $extraction_rules
     write_spef $eco_dir/after.spef
     read_corner_parasitics $eco_dir/after.spef
@@ -839,12 +846,17 @@ proc check_change {round} {
                     if {$slack < 0} {
                         note "$round: [$inst getName] $scene $delay slack [format %.3f $slack] ns"
                         incr failures
+                    } elseif {$delay eq "max" && $slack < [dict get $setup_before $scene]} {
+                        note "$round: [$inst getName] $scene setup slack [format %.3f $slack] ns, below the\
+                            [format %.3f [dict get $setup_before $scene]] ns of the scene before the change"
+                        incr ::weak_paths
                     }
                 }
             }
         }
     }
-    note "$round: paths and rules that the change breaks: $failures"
+    note "$round: paths and rules that the change breaks: $failures, paths through new cells below the scene's worst\
+        setup slack before the change: $::weak_paths"
     return $failures
 }
 
@@ -853,7 +865,7 @@ set faults [route_changed $pins_before placed]
 set failures [check_change placed]
 
 # Repair the new cells alone, with every other cell and net held as it is
-if {$failures > 0} {
+if {$failures > 0 || $weak_paths > 0} {
     set snapshot [pin_snapshot]
     global_route -start_incremental
     set held {}
@@ -883,7 +895,7 @@ if {$failures > 0} {
         }
     }
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -setup -setup_margin [expr {max($eco_setup_margin, $change_setup_margin)}]
 
     # Free the old nets that reach a new cell's pin for hold repair alone, which buffers the new load by itself
     # (the scan data pin of a new flop, behind an old flop of its chain, for one).
