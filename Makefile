@@ -10,8 +10,13 @@ include eco/baseline_hold/eco.mk
 
 .PHONY: test model-test sim bench-signoff early signoff clean
 
-# Continuous integration: model, bench, flow through routing, early sign-off
-test: model-test bench-signoff flow-ci check-floorplan early equivalence eco-ci
+# Continuous integration: model, bench, flow through routing, early sign-off, and the ECO of release 1.1
+# The parts run three at a time, so that the two benches' builds overlap the layout.
+.PHONY: test-parts
+test:
+	$(MAKE) -j 3 --output-sync=target test-parts
+
+test-parts: model-test bench-signoff flow-ci check-floorplan early equivalence eco-ci
 
 model-test:
 	python3 model/test_model.py

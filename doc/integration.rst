@@ -8,7 +8,9 @@ and classifies each nozzle as healthy, bubble, clog or dry. Its core runs at
 holds twelve SRAM macros.
 
 The ports and registers are specified in the interface specification. The
-figures below come from the layout that the flow of commit 01ae6b4 builds.
+figures below come from the layout that the flow of commit 01ae6b4 builds,
+which is release 1.0. Release 1.1 adds one register and changes no pin, and
+what it changes for you is listed under Release 1.1.
 
 Outline and keep-out
 --------------------
@@ -291,6 +293,34 @@ The figures come from ``make power-check`` on the layout of commit 01ae6b4,
 built from a clean checkout. The memory figures rest on the kit's Liberty
 views of the SRAM macros.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the control register ``CONTROL`` at word address 0x0004.
+Its bit 0, ``BASELINE_HOLD``, stops the classifier from writing baselines
+while records are still classified and reported (interface specification,
+Baseline hold). Write it before a purge or a warm-up of the head and clear it
+afterwards. A core reset clears it.
+
+The change was made as an ECO on the routed database of release 1.0. For you
+that means:
+
+- No pin, outline or abstract changes. The LEF of release 1.1
+  (``views/1.1/nozzle_sensor.lef``) equals release 1.0's statement for
+  statement, and sign-off's frozen check finds the pins, their order and the
+  outline unchanged.
+- New timing views of both modes at both corners (``views/1.1/``), because
+  paths inside the block changed. Use them with the 1.1 GDS, netlist and
+  parasitics, which ``make eco-views`` writes to
+  ``build/eco/baseline_hold/src/build/views/``.
+- The GDS differs from release 1.0's in the base layers where the new cells
+  stand and in the wiring of the nets the ECO rerouted.
+- Clock insertion and skew stay as in release 1.0 to within 1 ps (``clk_core``
+  1.583 to 1.864 ns at the slow corner, skew 0.281 ns, and 0.664 to 0.782 ns at
+  the fast corner), from the ECO's own timing report.
+
+POWER_TABLE_1_1
+
 Known limitations
 -----------------
 
@@ -315,3 +345,7 @@ Known limitations
 - The block LEF obstructs Metal1 to TopMetal1 over the whole outline, the
   keep-out included, although the layout holds nothing there. Cut the
   obstruction over the keep-out before you place the monitor in it.
+- The layout of release 1.0 holds no spare cells, so release 1.1 could not be
+  made as a metal-only change. Its ECO adds cells and changes the base layers
+  where they stand. Five gates of release 1.0 whose outputs the new logic took
+  over stay in place without loads, because the placement is frozen.
