@@ -20,3 +20,24 @@ nozzle_sensor,setup_slack_ns,0.448866
 nozzle_sensor,synth_cells,58037
 nozzle_sensor,timed_endpoints,47642
 nozzle_sensor,wire_length_um,3.98485e+06
+nozzle_sensor_baseline_hold,bench_idle_end_ns,35064
+nozzle_sensor_baseline_hold,bench_idle_start_ns,3808
+nozzle_sensor_baseline_hold,bench_latency_cycles,15
+nozzle_sensor_baseline_hold,bench_product_end_ns,2.28693e+06
+nozzle_sensor_baseline_hold,bench_product_start_ns,2.2149e+06
+nozzle_sensor_baseline_hold,bench_record_cycles,256
+nozzle_sensor_baseline_hold,bench_workload_end_ns,2.729e+06
+nozzle_sensor_baseline_hold,bench_workload_start_ns,2.21489e+06
+nozzle_sensor_baseline_hold,cell_area_um2,1.29533e+06
+nozzle_sensor_baseline_hold,core_area_um2,3.56921e+06
+nozzle_sensor_baseline_hold,die_area_um2,3.65029e+06
+nozzle_sensor_baseline_hold,excepted_endpoints,996
+nozzle_sensor_baseline_hold,exceptions,22
+nozzle_sensor_baseline_hold,hold_slack_ns,0.095943
+nozzle_sensor_baseline_hold,max_delays_ns,47.8125
+nozzle_sensor_baseline_hold,period_ns,7.8125
+nozzle_sensor_baseline_hold,power_mw,128.708
+nozzle_sensor_baseline_hold,setup_slack_ns,0.448865
+nozzle_sensor_baseline_hold,synth_cells,58048
+nozzle_sensor_baseline_hold,timed_endpoints,47650
+nozzle_sensor_baseline_hold,wire_length_um,3.99228e+06
