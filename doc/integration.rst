@@ -313,13 +313,76 @@ that means:
   paths inside the block changed. Use them with the 1.1 GDS, netlist and
   parasitics, which ``make eco-views`` writes to
   ``build/eco/baseline_hold/src/build/views/``.
-- The GDS differs from release 1.0's in the base layers where the new cells
-  stand and in the wiring of the nets the ECO rerouted.
-- Clock insertion and skew stay as in release 1.0 to within 1 ps (``clk_core``
-  1.583 to 1.864 ns at the slow corner, skew 0.281 ns, and 0.664 to 0.782 ns at
-  the fast corner), from the ECO's own timing report.
+- The GDS differs from release 1.0's in the base layers where the 18 new cells
+  stand (the flop, its clock gate, 14 gates, a buffer and a delay cell) and in
+  the wiring of the 106 nets that the ECO rerouted. No cell of release 1.0
+  moved, and the slack of every mode and corner is within 1 ps of release
+  1.0's (sign-off run with ``--record`` of commit 32036eb).
+- Clock insertion and skew stay as in release 1.0 to within 4 ps. In the
+  ECO's timing report ``clk_core`` reaches its 11,102 sinks in 1.583 to
+  1.864 ns at the slow corner (skew 0.281 ns) and 0.664 to 0.782 ns at the
+  fast corner (skew 0.117 ns), and ``clk_reg`` in 0.958 to 1.017 ns and 0.389
+  to 0.419 ns. Balance the chip's tree to the same means as for release 1.0.
 
-POWER_TABLE_1_1
+Power of release 1.1 comes from ``make eco-power`` on the ECO's database, with
+the activity of the patched testbench's runs and the same corners and wire
+scaling as for release 1.0, in the clean-checkout run that recorded release
+1.1's sign-off figures (commit 32036eb). It is within 0.005 mW of release
+1.0's in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 18 16 14 14
+
+   * - Run
+     - Corner
+     - Window (us)
+     - Standard cells (mW)
+     - Memories (mW)
+     - Ratio to full load
+     - Limit
+   * - Full load
+     - typical
+     - 488.0
+     - 62.488
+     - 54.982
+     -
+     -
+   * - Product rate
+     - typical
+     - 42.7
+     - 27.078
+     - 8.100
+     - 43.3%
+     - 55%
+   * - Idle
+     - typical
+     - 31.3
+     - 5.542
+     - 0.003
+     - 8.9%
+     - 15%
+   * - Full load
+     - slow
+     - 488.0
+     - 51.868
+     - 46.667
+     -
+     -
+   * - Product rate
+     - slow
+     - 42.7
+     - 22.442
+     - 6.923
+     - 43.3%
+     - 55%
+   * - Idle
+     - slow
+     - 31.3
+     - 4.527
+     - 0.018
+     - 8.7%
+     - 15%
 
 Known limitations
 -----------------

@@ -102,4 +102,21 @@ has a record beside this table.
      - 0 router, 0 deck (main rules)
      - 1,295,064
      - 61.1%
-
+   * - `release 1.1 ECO, first runs <release-1.1.rst>`__ (5b060f6)
+     - ECO to GDS; scan shift of chain 4 failed, then hold missed at the new flop
+     - +0.379
+     - 0
+     - -0.015
+     - not run (incremental routing)
+     - 0 router
+     - not recorded
+     - 61.1%
+   * - `release 1.1 ECO, recorded sign-off run, clean checkout <release-1.1.rst>`__ (32036eb)
+     - ECO on the routed 1.0 database to GDS, full sign-off: SIGNOFF PASS, 32 checks
+     - +0.449 (sign-off)
+     - 0
+     - +0.096 (sign-off)
+     - not run (incremental routing of 106 nets)
+     - 0 router, 0 deck
+     - 1,295,329
+     - 61.1%

@@ -15,47 +15,58 @@ The floorplan is drawn at a readable scale in
 [runs/floorplan.png](runs/floorplan.png), with the memories, the keep-out and
 the pin edges.
 
-Release 1.0 is signed off. `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout of the release commit ef712e3 ended in SIGNOFF PASS (32
-checks passed, release bars applied, figures equal to the record) with every
-own check passing, and every target of the hand-off sheet is met.
-`signoff/pending` is empty. The runs are recorded in `runs/release-1.0.rst`,
-and [Release 1.0](#release-10) says what was signed off and what stays open.
+Release 1.0 is signed off, and release 1.1 adds the baseline hold, a register
+that stops the baselines from learning, as an ECO on release 1.0's routed
+database. Each release has its own sign-off configuration
+(`signoff/nozzle_sensor.toml` and `signoff/nozzle_sensor_baseline_hold.toml`).
+Release 1.0 was signed off from a clean checkout of ef712e3 (SIGNOFF PASS,
+32 checks, figures equal to the record), and release 1.1's recorded sign-off
+run from a clean checkout of 32036eb ended in SIGNOFF PASS with 32 checks and
+every own check of release 1.1 passing. Every target of the hand-off sheet is
+met in both releases.
+`signoff/pending` is empty. The runs are recorded in `runs/release-1.0.rst`
+and `runs/release-1.1.rst`, and [Release 1.0](#release-10) and
+[Release 1.1](#release-11) say what was signed off and what stays open.
 
 ## Targets and measured results
 
-Figures come from the layout that the flow of commit 01ae6b4 builds, and
-from a clean checkout of it: the sign-off run recorded in `runs/signoff.csv`
-(`signoff run --record`), the project's own checks on the same build
-(`make power-check`, `make four-state-layout`, `make scan-shift`,
-`make gating-final`, `make check-floorplan`, `make flow-ci`), and the
-testbench's figures from the same sign-off run. Later commits change only
-documents and records. The runs are described under `runs/`.
+The release 1.0 column comes from the layout that the flow of commit 01ae6b4
+builds, which every later commit rebuilds unchanged: its sign-off run
+recorded in `runs/signoff.csv` (`signoff run --record` in a clean checkout),
+the project's own checks on the same build (`make power-check`,
+`make four-state-layout`, `make scan-shift`, `make gating-final`,
+`make check-floorplan`, `make flow-ci`), and the testbench's figures from the
+same run. The release 1.1 column comes from the ECO's database as a clean
+checkout of commit 32036eb builds it: the sign-off run of
+`signoff/nozzle_sensor_baseline_hold.toml` with `--record`, and the own checks
+of release 1.1 on the same build (`make eco-power`, `make eco-checks`). The
+runs are described under `runs/`.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at the slow corner (1.08 V, 125 C), functional mode | 7.8125 ns | +0.449 ns (fast corner +2.807 ns) | sign-off, slack |
-| Hold, functional mode | 0 ns | +0.095 ns fast, +0.221 ns slow | sign-off, slack |
-| Shift mode at 25 MHz, setup and hold | 40 ns | setup +17.49 ns slow, hold +0.109 ns fast | sign-off, slack |
-| Digitizer, result and register port budgets | 3.5, 3.1, 18 ns | held by the SDC and met | sign-off, sdc and slack |
-| Throughput, digitizer saturated | 256 cycles a record | 256 | bench, `+test=workload` |
-| Latency, tap 255 to `res_valid` | 74 cycles | 15 | bench, `+test=workload` |
-| Utilization after macros, halos and keep-out | 62% | 61.1% placed (1,295,064 of 2,118,927 um2 of rows) | `make finish` |
-| Outline aspect ratio | about 1.3 to 1 | 1.290 (die 2,170.08 x 1,682.10 um) | `make check-floorplan` |
-| Die area | at most 3,663,400 um2, within 7 mm2 | 3,650,292 um2 | sign-off, goals |
-| Placed cells | about 100,000 planned | 71,503 placed, 58,037 synthesized (56,718 logic cells against the size check's 150,000) | sign-off, size |
-| Global route overflow before detailed routing | none | 0 tracks | route stage |
-| Static IR drop | 3% a rail | 0.14% (1.71 mV) on VDD, 0.13% (1.55 mV) on VSS | sign-off, ir, fed every 100 um along the TopMetal1 pins |
-| Idle power, standard cells | 15% of full load | 8.9% typical (5.537 of 62.488 mW), 8.7% slow | `make power-check` |
-| Power at product rate, standard cells | 55% of full load | 43.3% typical (27.074 mW), 43.3% slow | `make power-check` |
-| Flops behind clock gates | 92% | 97.7% (10,918 of 11,179) | `make gating-final` |
-| Scan | 8 balanced chains, every flop | 8 chains of 1,397 or 1,398 flops, 6 lockup latches; shift of all chains passes | `make check-floorplan`, `make scan-shift` |
-| `scan_en` tree | a placed tree | depth 8, fanout at most 8, latest arrival 3.39 ns slow, 1.42 ns fast | timing stage |
-| Control outputs after reset | none unknown | none unknown in 1,153 samples | `make four-state-layout` |
-| Keep-out, pin sides, macro orientation, layers | as specified | met | `make check-floorplan` |
-| DRC and LVS | no marker | 0 DRC markers (density not checked); LVS clean | sign-off, drc and lvs |
-| Line and branch coverage | 90% | 99.5% and 99.0% | sign-off, coverage |
-| Mutants caught | 85% and 70% (control) | 100% and 95% | sign-off, mutants |
+| Target | Limit | Release 1.0 | Release 1.1 | Run |
+|---|---|---|---|---|
+| Core clock, setup at the slow corner (1.08 V, 125 C), functional mode | 7.8125 ns | +0.449 ns (fast corner +2.807 ns) | +0.449 ns (fast corner +2.807 ns) | sign-off, slack |
+| Hold, functional mode | 0 ns | +0.095 ns fast, +0.221 ns slow | +0.096 ns fast, +0.221 ns slow | sign-off, slack |
+| Shift mode at 25 MHz, setup and hold | 40 ns | setup +17.49 ns slow, hold +0.109 ns fast | setup +17.49 ns slow, hold +0.108 ns fast | sign-off, slack |
+| Digitizer, result and register port budgets | 3.5, 3.1, 18 ns | held by the SDC and met | held by the SDC and met | sign-off, sdc and slack |
+| Throughput, digitizer saturated | 256 cycles a record | 256 | 256 | bench, `+test=workload` |
+| Latency, tap 255 to `res_valid` | 74 cycles | 15 | 15 | bench, `+test=workload` |
+| Utilization after macros, halos and keep-out | 62% | 61.1% placed (1,295,064 of 2,118,927 um2 of rows) | 61.1% (1,295,329 um2) | `make finish`, sign-off, placement |
+| Outline aspect ratio | about 1.3 to 1 | 1.290 (die 2,170.08 x 1,682.10 um) | 1.290, outline and pins unchanged | `make check-floorplan`, sign-off, frozen |
+| Die area | at most 3,663,400 um2, within 7 mm2 | 3,650,292 um2 | 3,650,292 um2 | sign-off, goals |
+| Placed cells | about 100,000 planned, corrected in the plan to the measured size | 71,503 placed, 58,037 synthesized (56,718 logic cells against the size check's 150,000) | 71,521 placed, 58,048 synthesized from the patched RTL | sign-off, size |
+| Global route overflow before detailed routing | none | 0 tracks | no global route of the whole; the ECO's 106 nets routed with 0 router DRC markers | route stage, ECO stage |
+| Static IR drop | 3% a rail | 0.14% (1.71 mV) on VDD, 0.13% (1.55 mV) on VSS | 0.14% on VDD, 0.13% on VSS | sign-off, ir, fed every 100 um along the TopMetal1 pins |
+| Idle power, standard cells | 15% of full load | 8.9% typical (5.537 of 62.488 mW), 8.7% slow | 8.9% typical (5.542 of 62.488 mW), 8.7% slow | `make power-check`, `make eco-power` |
+| Power at product rate, standard cells | 55% of full load | 43.3% typical (27.074 mW), 43.3% slow | 43.3% typical (27.078 mW), 43.3% slow | `make power-check`, `make eco-power` |
+| Flops behind clock gates | 92% | 97.7% (10,918 of 11,179) | 97.7% (10,919 of 11,180) | `make gating-final`, `make eco-checks` |
+| Scan | 8 balanced chains, every flop | 8 chains of 1,397 or 1,398 flops, 6 lockup latches; shift of all chains passes | 8 chains of 1,397 or 1,398 flops, the new flop in chain 4; shift of all chains passes | `make check-floorplan`, `make scan-shift`, `make eco-checks` |
+| `scan_en` tree | a placed tree | depth 8, fanout at most 8, latest arrival 3.39 ns slow, 1.42 ns fast | as in 1.0, with one leaf buffer added for the new flop and gate | timing stage, ECO stage |
+| Control outputs after reset | none unknown | none unknown in 1,153 samples | none unknown in 1,153 samples | `make four-state-layout`, `make eco-checks` |
+| Keep-out, pin sides, macro orientation, layers | as specified | met | met | `make check-floorplan`, `make eco-floorplan` |
+| DRC and LVS | no marker | 0 DRC markers (density not checked); LVS clean | 0 DRC markers (density not checked); LVS clean | sign-off, drc and lvs |
+| Line and branch coverage | 90% | 99.5% and 99.0% | 99.5% and 99.0% of the patched RTL | sign-off, coverage |
+| Mutants caught | 85% and 70% (control) | 100% and 95% | 100% and 95% of the patched RTL | sign-off, mutants |
+| ECO of the baseline hold | no cell moved or removed; added cells and rerouted nets within the plan's bounds (56, 560) | | 0 moved, 0 removed, 0 resized; 18 cells added, 106 nets rerouted | sign-off, frozen and goals |
 
 ## Release 1.0
 
@@ -91,6 +102,45 @@ The views land in `build/views/`: `nozzle_sensor.gds`, `nozzle_sensor.lef`,
 `nozzle_sensor_func.sdc`, `nozzle_sensor_shift.sdc` and the four Liberty
 files. `make update-views` copies the LEF and Liberty over the committed ones.
 
+## Release 1.1
+
+Release 1.1 adds the control register `CONTROL` at word address 0x0004. While
+its bit 0, `BASELINE_HOLD`, is set, records are classified and reported as
+before but no record writes its baseline (interface specification, Baseline
+hold). It was made the way a late change to a hard macro is made, as an ECO on
+the routed database of release 1.0, which stays as it is:
+
+- `rtl/` and `tb/` hold release 1.0. The change is one patch,
+  `eco/baseline_hold/baseline_hold.patch`, with the RTL, reference model and
+  testbench changes, which `make eco-source` applies to a copy of the project
+  under `build/eco/baseline_hold/src/`.
+- `make eco-synth` synthesizes the patched RTL with the released synthesis
+  script. That netlist is sign-off's reference for equivalence.
+- `make eco-logic` finds the new logic by query, and `make eco-layout` adds it
+  to the routed database of release 1.0 (`eco/baseline_hold/eco.tcl`): 18
+  cells placed next to their loads, the new flop stitched into a shortest
+  chain, 106 nets rerouted, no start cell moved, pins and outline unchanged.
+  The implementation plan (Release 1.1 ECO) derives the bounds on the change
+  and says where spare cells would go in a later release.
+- The LEF and the Liberty views of both modes at both corners are committed in
+  `views/1.1/`. The LEF equals release 1.0's. `make eco-views` builds the
+  GDS, netlist, SPEF and SDC of release 1.1 beside them.
+
+What was signed off:
+
+- `signoff run signoff/nozzle_sensor_baseline_hold.toml --record` in a clean
+  checkout of commit 32036eb: SIGNOFF PASS, 32 checks passed, and every own
+  check of release 1.1 passed on the same build (`make eco-power`,
+  `make eco-checks`).
+
+Continuous integration (`make test`) runs for release 1.1 the patched model
+test, sign-off's lock, design and bench checks on the patched design, the ECO
+through routing, its equivalence proof and the floorplan check of its layout.
+`make signoff` adds what CI leaves out: the rest of the sign-off command on
+release 1.1 (coverage, mutants, gate simulation, equivalence, timing, layout,
+DRC, LVS, frozen, goals and faults), its views, its power runs and its
+four-state, scan-shift and gating checks.
+
 ## Open items
 
 None of these blocks sign-off, and each is also listed in the integration
@@ -118,19 +168,38 @@ notes where it concerns the integrator.
 - The flow's own timing, with each corner's capacitance, reads 0.07 ns less
   setup slack than sign-off (+0.379 against +0.449 ns).
 - The testbench's Verilator build takes about 7 minutes.
+- Release 1.1 clocks its new flop from a clock gate of its own, not from one
+  of the register file's existing gates. The one existing gate that the flop
+  could share without changing other registers, the read-data gate, then
+  reloaded the read data in a core reset (design review case H1). The gated
+  share does not fall (10,919 of 11,180 flops).
+- The ECO of release 1.1 keeps five gates of release 1.0 whose outputs the new
+  logic took over. They have no loads and stay, because the placement is
+  frozen. The layout of release 1.0 holds no spare cells, so the ECO changes
+  the base layers where its new cells stand.
+- The ECO's patch finder matches nets by random simulation, which is no proof.
+  The equivalence proof of the ECO netlist against the patched RTL and
+  sign-off's equiv and rtl checks then decide, and the scan shift simulation
+  covers the scan paths that the proofs leave out.
+- The bench checks the timing rule of a `CONTROL` write exactly only while
+  `res_ready` has been high, since the ports show a record's decision edge
+  only then. With back-pressure it checks the "decided before the request"
+  half of the rule.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command of continuous integration: reference model self-test, `signoff` on lock, design, bench, coverage and mutants, the layout flow through detailed routing with its checks, the floorplan check, an early sign-off run on the placed design, and the equivalence proof of the routed netlist |
+| `make test` | The test command of continuous integration: reference model self-test, `signoff` on lock, design, bench, coverage and mutants, the layout flow through detailed routing with its checks, the floorplan check, an early sign-off run on the placed design, and the equivalence proof of the routed netlist. For release 1.1 it adds `make eco-ci`: the patched model test, `signoff` on lock, design and bench of the patched design, the ECO through routing, its equivalence proof and the floorplan check of its layout |
 | `make finish` | Layout through the ECO stage, fill, final DEF and netlist, timing at both corners and GDS (`build/flow/`) |
 | `make views` | Hand-off views of the routed layout: LEF, Liberty of the functional and shift modes at the slow and fast corners, netlist, GDS, SPEF of both corners and each mode's SDC (`build/views/`). `make update-views` copies the LEF and Liberty to the committed `views/` folder |
 | `make sim` | Every testbench run on the RTL in the simulator |
 | `make power-check` | Idle, product-rate and full-load power from the routed database with the testbench's activity, at the typical and slow corners, judged against the ratio limits, with a table in `build/checks/power/power.rpt`. `make power-ratio` judges the reports that are already there |
 | `make four-state`, `make four-state-layout`, `make scan-shift`, `make gating-final` | Four-state simulation of the control outputs after reset, the scan shift simulation of the routed netlist, and the clock-gated share |
 | `make check-floorplan`, `make floorplan-picture` | The floorplan and scan targets on the placed design, and the floorplan picture |
-| `make signoff` | From a clean checkout: the layout, the views, the power runs, the whole sign-off command and every own check. `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make eco-gds`, `make eco-timing`, `make eco-equivalence` | Release 1.1: the patched copy of the project, its synthesis, the logic patch, the ECO on the routed database of release 1.0 and its GDS (`build/eco/baseline_hold/`), the ECO's timing at both corners and its equivalence proof against the patched RTL |
+| `make eco-views`, `make eco-power`, `make eco-checks` | Release 1.1: the hand-off views, the power runs and the own checks (model, four-state, scan shift, gating, floorplan, equivalence) on the ECO's database with the patched testbench. `make eco-update-views` copies the LEF and Liberty to `views/1.1/` |
+| `make signoff` | From a clean checkout: both layouts, the views, the power runs, the whole sign-off command on both releases' configurations, side by side, and every own check of each. `SIGNOFF_FLAGS=--release` applies the release bars |
 
 `build/` holds every generated file. Make it a link to a folder outside the
 checkout if you like; every result is rebuilt from the committed files, and a
@@ -152,8 +221,9 @@ does not contain.
 | `tests/` | Test cases, four-state and scan-shift benches, and the faults that sign-off plants in the own checks (`tests/faults/`) |
 | `constraints/` | SDC by mode, clock and interface |
 | `flow/` | Layout scripts and make rules, one script per stage |
-| `views/` | The committed LEF and Liberty views, generated by `make update-views` |
+| `views/` | The committed LEF and Liberty views of release 1.0, generated by `make update-views`, and of release 1.1 in `views/1.1/`, generated by `make eco-update-views` |
+| `eco/` | Release 1.1: the patch of RTL, model and testbench, the ECO's layout and timing scripts and its make rules |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | Own checks: floorplan, flow, clock gating, power, views |
-| `signoff/` | Sign-off configuration, locked limits and the pending list |
+| `signoff/` | Sign-off configurations of both releases, locked limits and the pending list |
 | `runs/` | Table of runs, run records, pictures and report excerpts |
