@@ -55,6 +55,16 @@ block before the change, because the new gates stand apart. Paths through new
 cells below a scene's worst slack before the change are now repaired up to
 it. One ``nor4`` sized up brought the slow corner back to +0.379 ns.
 
+``runs/eco-baseline-hold.png`` (``make eco-picture``) shows the 18 new cells
+highlighted with their nets on the routed layout, over 256 x 835 um of the
+spine and its sides. The register file's new logic stands in the north,
+where the cells of its decode and read multiplexer are, and the classifier's
+gate and the new flop's scan enable buffer further south, beside their loads
+and their sources.
+
+.. image:: eco-baseline-hold.png
+   :width: 250
+
 Recorded run
 ------------
 

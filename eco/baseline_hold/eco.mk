@@ -48,7 +48,7 @@ define eco_stage
 	fi
 endef
 
-.PHONY: eco-synth eco-logic eco-layout eco-gds eco-equivalence eco-timing
+.PHONY: eco-synth eco-logic eco-layout eco-gds eco-equivalence eco-timing eco-picture
 
 # Synthesize the changed RTL with the released script, which reads the constraints of this folder
 eco-synth: eco-source
@@ -78,6 +78,13 @@ eco-equivalence: eco-layout
 # Time the ECO's database at both corners in both modes
 eco-timing: eco-layout
 	$(call eco_stage,timing,$(ECO_DIR)/layout.stamp $(LAYOUT_SCRIPTS) eco/baseline_hold/timing.tcl flow/clock_report.tcl $(SDC_FILES),$(call place_route,eco/baseline_hold/timing.tcl,$(ECO_DIR)/timing.log),$(ECO_DIR)/final_timing.rpt $(ECO_DIR)/final.spef)
+
+# Picture of the new cells and their nets on the routed layout
+eco-picture: eco-gds
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit eco/baseline_hold/picture.tcl > $(ECO_DIR)/picture.log 2>&1 \
+	    || { tail -5 $(ECO_DIR)/picture.log; exit 1; }
+	@grep '^eco picture:' $(ECO_DIR)/picture.log
+	@echo "eco-picture: runs/eco-baseline-hold.png"
 
 # Hand the ECO's layout to the copy's flow folder, so that its views and checks read it as the final layout
 ECO_FINAL := $(addprefix $(ECO_DIR)/final.,odb def v gds)
