@@ -57,10 +57,14 @@ it. One ``nor4`` sized up brought the slow corner back to +0.379 ns.
 
 ``runs/eco-baseline-hold.png`` (``make eco-picture``) shows the 18 new cells
 highlighted with their nets on the routed layout, over 256 x 835 um of the
-spine and its sides. The register file's new logic stands in the north,
-where the cells of its decode and read multiplexer are, and the classifier's
-gate and the new flop's scan enable buffer further south, beside their loads
-and their sources.
+spine and its sides. The new clock gate, the flop, its delay cell and the
+scan-enable buffer stand at the north end (y of about 1,310 um), beside the
+clock leaf that brings the flop to its unit's mean clock arrival. That is
+about 660 um north of the register file's control registers (y of about
+650 um). The decode and read-multiplexer gates lie between y = 670 and 960 um,
+and the classifier's two gates beside ``decide_healthy`` (y = 550 to 730 um).
+The long nets between them carry the hold bit and the gate's enable, and
+both paths meet timing with the block's worst slack to spare.
 
 .. image:: eco-baseline-hold.png
    :width: 250
@@ -178,3 +182,8 @@ What was not checked
 - Five gates of release 1.0 lost their loads to the new logic and stay in
   place. No check asks for their removal, and the frozen placement forbids
   it.
+- The ECO searches the 40 clock leaves nearest the new gate's first place for
+  the one with the best arrival, and that place lay north of the register
+  file, so the gate and flop stand about 660 um from the registers they join.
+  A leaf beside the register file with a matching arrival would have kept the
+  new nets shorter. No limit is missed by it.
