@@ -122,6 +122,8 @@ the routed database of release 1.0, which stays as it is:
   chain, 106 nets rerouted, no start cell moved, pins and outline unchanged.
   The implementation plan (Release 1.1 ECO) derives the bounds on the change
   and says where spare cells would go in a later release.
+- [runs/eco-baseline-hold.png](runs/eco-baseline-hold.png) shows the new
+  cells and their nets on the routed layout.
 - The LEF and the Liberty views of both modes at both corners are committed in
   `views/1.1/`. The LEF equals release 1.0's. `make eco-views` builds the
   GDS, netlist, SPEF and SDC of release 1.1 beside them.
