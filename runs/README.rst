@@ -120,3 +120,12 @@ has a record beside this table.
      - 0 router, 0 deck
      - 1,295,329
      - 61.1%
+   * - `release run of both releases, clean checkout <release-1.1.rst>`__ (5eaa338)
+     - both layouts to GDS, release sign-off of both: SIGNOFF PASS, 32 and 33 checks
+     - +0.449 (sign-off, both)
+     - 0
+     - +0.095 and +0.096 (sign-off)
+     - 0 (release 1.0)
+     - 0 router, 0 deck (main rules)
+     - 1,295,064 and 1,295,329
+     - 61.1%

@@ -110,6 +110,40 @@ new logic survived. Both faults of the configuration were caught: the new
 flop left out of its chain (the ECO stops with "1 scan flops are on no
 chain") and a start cell moved in the ECO's DEF (frozen fails).
 
+Release run
+-----------
+
+A fresh clone of commit 5eaa338, with its build folder linked to an empty
+folder, ran ``make signoff SIGNOFF_FLAGS=--release`` (73 minutes, exit 0). It
+built release 1.0's layout, the ECO of release 1.1 and both releases' views,
+then ran the two configurations side by side with 7 jobs each, each with the
+release bars and comparing its figures with ``runs/signoff.csv``, and then
+every own check of each release::
+
+    PASS  frozen       4 of 4 items passed, 351 s
+    PASS  slack        39 of 39 items passed, 1331 s
+    PASS  drc          3 of 3 items passed, 1530 s
+    PASS  mutants      2 of 2 items passed, 2317 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 318 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS nozzle_sensor_baseline_hold: 33 passed; not applicable: levels
+
+    PASS  faults       9 of 9 items passed, 56 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS nozzle_sensor: 32 passed; not applicable: frozen, levels
+
+    make signoff exit 0 after 4384 s
+
+The own checks of release 1.1 in that run (``make eco-checks`` after
+``make eco-power``) all passed: power, the model test, four-state on the
+patched RTL, the patched synthesis and the ECO netlist, the scan shift
+(11,180 flops), the gating share (10,919 of 11,180), the floorplan check of the
+ECO's layout, the equivalence proof against the patched RTL, and the views
+check with the LEF equal to release 1.0's. Those of release 1.0 passed as
+well. The release DRC leaves out the deck's extra rules above 10,000 cells;
+the recorded run above ran them with 0 markers.
+
 Release 1.0 against release 1.1
 -------------------------------
 

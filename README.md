@@ -19,11 +19,11 @@ Release 1.0 is signed off, and release 1.1 adds the baseline hold, a register
 that stops the baselines from learning, as an ECO on release 1.0's routed
 database. Each release has its own sign-off configuration
 (`signoff/nozzle_sensor.toml` and `signoff/nozzle_sensor_baseline_hold.toml`).
-Release 1.0 was signed off from a clean checkout of ef712e3 (SIGNOFF PASS,
-32 checks, figures equal to the record), and release 1.1's recorded sign-off
-run from a clean checkout of 32036eb ended in SIGNOFF PASS with 32 checks and
-every own check of release 1.1 passing. Every target of the hand-off sheet is
-met in both releases.
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
+5eaa338 signed off both: SIGNOFF PASS for release 1.0 (32 checks) and for
+release 1.1 (33 checks, frozen included), with the figures equal to the
+record and every own check of both passing. Every target of the hand-off
+sheet is met in both releases.
 `signoff/pending` is empty. The runs are recorded in `runs/release-1.0.rst`
 and `runs/release-1.1.rst`, and [Release 1.0](#release-10) and
 [Release 1.1](#release-11) say what was signed off and what stays open.
@@ -134,6 +134,14 @@ What was signed off:
   checkout of commit 32036eb: SIGNOFF PASS, 32 checks passed, and every own
   check of release 1.1 passed on the same build (`make eco-power`,
   `make eco-checks`).
+- `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of commit
+  5eaa338, which rebuilds both releases to GDS and runs the command on both
+  configurations with the release bars and every own check of each: SIGNOFF
+  PASS nozzle_sensor_baseline_hold, 33 checks passed, record 23 of 23 figures
+  equal, faults 2 of 2; SIGNOFF PASS nozzle_sensor, 32 checks passed; every
+  own check passed; exit 0 after 73 minutes. Later commits change only
+  documents and records, and add the ECO picture with its script and make
+  target.
 
 Continuous integration (`make test`) runs for release 1.1 the patched model
 test, sign-off's lock, design and bench checks on the patched design, the ECO
