@@ -23,5 +23,5 @@ derates and uncertainty::
     multiply                   +0.730
     Placed cells 65752, utilization 54.2%
 
-The placed WNS was inside the issue's bound of -0.39 ns, so no RTL change was
+The placed WNS was positive (+0.339 ns), so no RTL change was
 made for timing. Not run: clock tree, routing.
