@@ -44,7 +44,8 @@ set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 puts "synth: [llength $clock_gates] clock gates instantiated"
 set_dont_touch $clock_gates
 
-read_sdc -read_dir /opt/signoff constraints/nozzle_sensor_func.sdc
+# Read the functional constraints of the grade being built
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -stages $out_dir/stages
 

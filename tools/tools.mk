@@ -1,12 +1,12 @@
 # Tool commands
 
-# Synthesis: $(call synthesize,OUT_DIR,RTL_FILES,LOG)
+# Synthesis: $(call synthesize,OUT_DIR,RTL_FILES,LOG), with the constraints that SYNTH_SDC names
 SYNTHESIS_TOOL := gatesyn 0.19.0
-synthesize = gatesyn tools/synth.tcl $(1) $(2) > $(3) 2>&1
+synthesize = SYNTH_SDC=$(SYNTH_SDC) gatesyn tools/synth.tcl $(1) $(2) > $(3) 2>&1
 
-# Place and route: $(call place_route,SCRIPT,LOG)
+# Place and route: $(call place_route,SCRIPT,LOG), with a speed grade's settings where GRADE_SETTINGS names them
 PLACE_ROUTE_TOOL := laypnr 0.25.0
-place_route = LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -no_init -no_splash -threads 4 -exit $(1) > $(2) 2>&1
+place_route = LAYOUT_HOOKS=tools/layout_hooks.tcl $(if $(GRADE_SETTINGS),GRADE_SETTINGS=$(GRADE_SETTINGS)) laypnr -no_init -no_splash -threads 4 -exit $(1) > $(2) 2>&1
 
 # Simulation: $(call simulate,FILE_LIST,TOP,SEED)
 SIMULATION_TOOL := poppy 2026-12-14
