@@ -16,7 +16,7 @@ proc capture_clock_pins {net} {
         set cell [get_cells -of_objects $load]
         if {[regexp {^sg13g2_buf_} [get_property $cell ref_name]]} {
             set found [concat $found [capture_clock_pins [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]]
-        } elseif {![get_property $cell is_macro]} {
+        } elseif {![string match RM_* [get_property $cell ref_name]]} {
             foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
                 lappend found [get_full_name $pin]
             }
@@ -34,7 +34,8 @@ proc report_clock_tree {file scenes} {
         set name [get_name $clock]
         set sinks {}
         foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-            if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+            # Leave out the memories, whose cells the timer does not mark as macros
+            if {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
             lappend sinks $pin
         }
         foreach scene $scenes {

@@ -58,9 +58,18 @@ insert_buffer -net clk_core -buffer_cell $clock_root_cell -location [list $spine
 set root [get_cells clock_root*]
 set trunk [get_nets -of_objects [get_pins -of_objects $root -filter "direction == output"]]
 
-# Hand each load of the clock to the tap nearest in height
+# Find the clock pins of the memories that the clock plan clocks early
+set early_pins {}
+foreach pattern $early_clock_macros {
+    foreach inst [get_cells $pattern] {
+        lappend early_pins [get_full_name [get_pins -of_objects $inst -filter "lib_pin_name == A_CLK"]]
+    }
+}
+
+# Hand each other load of the clock to the tap nearest in height
 set groups [dict create]
 foreach pin [get_pins -of_objects $trunk -filter "direction == input"] {
+    if {[get_full_name $pin] in $early_pins} continue
     set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     set nearest 0
@@ -71,11 +80,19 @@ foreach pin [get_pins -of_objects $trunk -filter "direction == input"] {
     }
     dict lappend groups $nearest $pin
 }
+set tap_nets [dict create]
 foreach tap [lsort -integer [dict keys $groups]] {
     set loads [dict get $groups $tap]
     insert_buffer -load_pins $loads -buffer_cell $clock_tap_cell -location [list $spine_x [lindex $tap_heights $tap]] \
         -buffer_name clock_tap_$tap -net_name clock_tap_$tap
+    dict set tap_nets $tap [get_full_name [get_nets -of_objects [lindex $loads 0]]]
     puts "cts: tap $tap drives [llength $loads] clock gates, registers and memories"
+}
+
+# Take the early memories off the clock until the tree is built
+# The tree builder balances every sink that it sees with the registers, a buffer in front of a memory too.
+foreach pin $early_pins {
+    [sta::sta_to_db_pin [get_pins $pin]] disconnect
 }
 
 # Legalize the trunk and keep it as laid
@@ -111,6 +128,28 @@ foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1"] {
     incr mended
 }
 puts "cts: $mended small gated clocks given a buffer"
+
+# Clock each early memory from the tap nearest in height, through a buffer at its clock pin
+# This is the grade's intentional skew: the memory's clock leaves the trunk at the tap and skips the tree below
+# it, so it leads the registers by about that tree's depth. The clock plan states the lead, and make macro-clock
+# holds the routed layout to it.
+set early 0
+foreach pin $early_pins {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    lassign [$iterm getAvgXY] found x y
+    set nearest 0
+    for {set tap 1} {$tap < [llength $tap_heights]} {incr tap} {
+        if {abs($y / double($dbu) - [lindex $tap_heights $tap]) < abs($y / double($dbu) - [lindex $tap_heights $nearest])} {
+            set nearest $tap
+        }
+    }
+    $iterm connect [$block findNet [dict get $tap_nets $nearest]]
+    insert_buffer -load_pins [get_pins $pin] -buffer_cell $early_clock_buffer \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clock_early_$early -net_name clock_early_$early
+    puts "cts: $pin clocked early from tap $nearest through clock_early_$early"
+    incr early
+}
 
 # Count port budgets from the built tree, then repair setup at the slow corner and hold at the fast one
 set ::clock_tree_built 1

@@ -4,8 +4,14 @@ include tools/tools.mk
 
 FLOW_DIR := build/flow
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC_FILES := $(filter-out constraints/views_%.sdc,$(wildcard constraints/*.sdc))
-LAYOUT_SCRIPTS := flow/settings.tcl flow/setup.tcl tools/layout_hooks.tcl
+
+# A speed grade builds with its own settings over the shared ones, and with its own functional constraints.
+# Without one, the flow builds release 1.0 and leaves the grades' constraint files out of its stages.
+GRADE_SETTINGS ?=
+SYNTH_SDC ?= constraints/nozzle_sensor_func.sdc
+GRADE_SDC_FILES := $(wildcard constraints/*mhz_*.sdc)
+SDC_FILES := $(filter-out constraints/views_%.sdc $(if $(GRADE_SETTINGS),,$(GRADE_SDC_FILES)),$(wildcard constraints/*.sdc))
+LAYOUT_SCRIPTS := flow/settings.tcl flow/setup.tcl tools/layout_hooks.tcl $(GRADE_SETTINGS)
 
 # Run a stage only when the content of its inputs changed
 # $(call stage,NAME,INPUT_FILES,COMMAND,OUTPUT_FILES). The stamp holds a hash of the command and of every input,
@@ -102,6 +108,15 @@ final-def: eco
 
 timing: final-def
 	$(call stage,timing,$(FLOW_DIR)/final.stamp $(LAYOUT_SCRIPTS) flow/timing.tcl flow/clock_report.tcl flow/scan_enable_report.tcl $(SDC_FILES),$(call place_route,flow/timing.tcl,$(FLOW_DIR)/timing.log) && { $(call report_scan_enable,timing,slow); } && { $(call report_scan_enable,timing,fast); },$(FLOW_DIR)/final_timing.rpt $(FLOW_DIR)/final.spef $(call scan_enable_reports,timing))
+
+# Hold the early memories' clock lead over the registers to the planned window, one corner a session
+.PHONY: macro-clock
+macro-clock: timing
+	@for corner in slow fast; do \
+	    MACRO_CLOCK_CORNER=$$corner $(call place_route,flow/macro_clock.tcl,$(FLOW_DIR)/macro_clock_$$corner.log); \
+	    status=$$?; grep -h '^macro clock:' $(FLOW_DIR)/macro_clock_$$corner.log; \
+	    [ $$status -eq 0 ] || { grep -h 'Error' $(FLOW_DIR)/macro_clock_$$corner.log; exit 1; }; \
+	done
 
 # Merge the kit's cell and memory layouts into the routed design
 # The memories' layouts hold empty filler cells of their own, which the merge lets pass.

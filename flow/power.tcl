@@ -1,5 +1,6 @@
 # Power of one run at both corners
 
+source flow/settings.tcl
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
@@ -23,7 +24,7 @@ dict for {corner view} $corners {
         read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_$view.lib
     }
 }
-read_sdc constraints/nozzle_sensor_func.sdc
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 dict for {corner view} $corners {
     read_spef -corner $corner $out_dir/$corner.spef

@@ -57,11 +57,15 @@ set scan_enable_wire_cap 0.000173
 set place_density 0.70
 set routability_target 0.85
 
-# Timing modes and corners
+# Timing modes and corners, and the constraints of the timing views
 # The fast memory views are characterized at -55 C, the cells at -40 C.
 set mode_constraints {
     func constraints/nozzle_sensor_func.sdc
     shift constraints/nozzle_sensor_shift.sdc
+}
+set view_constraints {
+    func constraints/views_func.sdc
+    shift constraints/views_shift.sdc
 }
 set corner_views {
     slow {slow_1p08V_125C slow_1p08V_125C}
@@ -69,6 +73,9 @@ set corner_views {
 }
 
 # Clock tree
+# Memories named here are clocked ahead of the registers by a buffer of their own on the root's net.
+set early_clock_macros {}
+set early_clock_buffer sg13g2_buf_16
 set clock_root_cell sg13g2_buf_16
 set clock_tap_cell sg13g2_buf_16
 set clock_cluster_size 8
@@ -108,3 +115,8 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 # Capacitance of each corner against the nominal extraction, as sign-off scales it
 set corner_capacitance {slow 1.12 fast 0.88}
+
+# A speed grade's own settings, read over these where its build names them
+if {[info exists ::env(GRADE_SETTINGS)]} {
+    source $::env(GRADE_SETTINGS)
+}

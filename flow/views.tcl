@@ -23,7 +23,7 @@ foreach macro $macros {
 set spef $views_dir/${top}_$corner.spef
 read_spef $spef
 set ::clock_tree_built 1
-read_sdc constraints/views_$mode.sdc
+read_sdc [dict get $view_constraints $mode]
 read_spef $spef
 puts "views: $mode $corner setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
 
