@@ -1,22 +1,23 @@
 # Nozzle health sensor
 
 SIGNOFF_CONFIG := signoff/nozzle_sensor.toml
-SIGNOFF_CORES ?= 7
+SIGNOFF_CORES ?= 5
 
 include flow/flow.mk
 -include flow/checks.mk
 -include flow/views.mk
 include eco/baseline_hold/eco.mk
+include grades/140mhz/grade.mk
 
 .PHONY: test model-test sim bench-signoff early signoff clean
 
-# Continuous integration: model, bench, flow through routing, early sign-off, and the ECO of release 1.1
-# The parts run three at a time, so that the two benches' builds overlap the layout.
+# Continuous integration: model, bench, flow through routing, early sign-off, the ECO of release 1.1 and the
+# layout of the 140 MHz grade. The parts run three at a time, so that the two benches' builds overlap the layouts.
 .PHONY: test-parts
 test:
 	$(MAKE) -j 3 --output-sync=target test-parts
 
-test-parts: model-test bench-signoff flow-ci check-floorplan early equivalence eco-ci
+test-parts: model-test bench-signoff flow-ci check-floorplan early equivalence eco-ci grade-ci
 
 model-test:
 	python3 model/test_model.py
@@ -40,17 +41,18 @@ bench-signoff:
 early: placed-def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early build/flow/placed.def --out build/signoff/early
 
-# Full sign-off of both releases from a clean checkout, with the own checks
+# Full sign-off of the three configurations from a clean checkout, with the own checks
 # SIGNOFF_FLAGS=--release applies the release bars, and --record renews runs/signoff.csv.
-# Both layouts are built first, and the two sign-off runs then go side by side, each with its own cores.
+# Every layout is built first, and the three sign-off runs then go side by side, each with its own cores.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 2
+SIGNOFF_JOBS ?= 3
 signoff: final-def gds views
 	$(MAKE) eco-views
-	$(MAKE) -j $(SIGNOFF_JOBS) --output-sync=line signoff-1.0 signoff-1.1
+	$(MAKE) grade-views
+	$(MAKE) -j $(SIGNOFF_JOBS) --output-sync=line signoff-1.0 signoff-1.1 signoff-1.2
 
 # The power runs and the flow check come first, because faults of sign-off judge those checks on their reports.
-.PHONY: signoff-1.0 signoff-1.1
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
 signoff-1.0:
 	$(MAKE) power-runs flow-ci
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
@@ -58,6 +60,9 @@ signoff-1.0:
 
 signoff-1.1:
 	$(MAKE) eco-signoff
+
+signoff-1.2:
+	$(MAKE) grade-signoff
 
 clean:
 	rm -rf build/flow build/signoff build/checks

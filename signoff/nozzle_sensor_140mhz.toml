@@ -1,0 +1,96 @@
+include = ["signoff/nozzle_sensor_140mhz.limits.toml", "signoff/supply_feeds.toml"]
+design = "build/140mhz/design.json"
+patience = 3
+
+[files]
+synth = "build/140mhz/src/build/flow/nozzle_sensor.v"
+def = "build/140mhz/src/build/flow/final.def"
+gds = "build/140mhz/src/build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nozzle_sensor_140mhz_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nozzle_sensor_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added in the layout flow"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "the core reset passes two clk_core flops for both assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+modes = ["func"]
+reason = "the register reset asserts at once and is released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port/req_level"]
+reason = "request level of the register handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_file/done_level"]
+reason = "done level of the register handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset/stage"]
+reason = "the core's reset state, which holds back the acknowledge while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port/req_write", "u_register_port/req_addr", "u_register_port/req_wdata"]
+reason = "held fields, loaded by the core only behind the synchronized request level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file/done_rdata"]
+reason = "read data held by the core, loaded into reg_rdata only behind the synchronized done level"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock domain"
+
+[[rebuilt]]
+committed = "views/140mhz/nozzle_sensor.lef"
+built = "build/140mhz/src/build/views/nozzle_sensor.lef"
+
+[[rebuilt]]
+committed = "views/140mhz/nozzle_sensor_*.lib"
+built = "build/140mhz/src/build/views/nozzle_sensor_*.lib"
+
+[[fault]]
+name = "early_clock_left_out"
+patch = "tests/faults/early_clock_left_out.patch"
+build = "make grade-layout"
+fails = "slack"
+needs = ["build/140mhz/src/build/flow/nozzle_sensor.v", "build/140mhz/src/build/flow/floorplan.odb", "build/140mhz/src/build/flow/floorplan.def", "build/140mhz/src/build/flow/pdn.odb", "build/140mhz/src/build/flow/pdn.def", "build/140mhz/src/build/flow/placed.odb", "build/140mhz/src/build/flow/placed.def"]
+
+[[fault]]
+name = "macro_clock_outside_window"
+patch = "tests/faults/early_clock_left_out.patch"
+build = "make grade-layout"
+command = "make grade-macro-clock"
+says = "outside the planned window"
+needs = ["build/140mhz/src/build/flow/nozzle_sensor.v", "build/140mhz/src/build/flow/floorplan.odb", "build/140mhz/src/build/flow/floorplan.def", "build/140mhz/src/build/flow/pdn.odb", "build/140mhz/src/build/flow/pdn.def", "build/140mhz/src/build/flow/placed.odb", "build/140mhz/src/build/flow/placed.def"]
