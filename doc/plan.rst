@@ -404,6 +404,163 @@ each of inverters and 2-input NAND, NOR and AND gates. The clusters belong
 beside the register file, the sequencer and the classifier in the north and
 classifier bands, and at each band of the spine, where control changes land.
 
+Release 1.2, the 140 MHz grade
+------------------------------
+
+Release 1.2 is release 1.1's function at 140 MHz: ``clk_core`` at 7.1428 ns
+at the slow corner in the functional mode, with every other limit as in
+release 1.0. The uncertainty stays 235 ps for setup and 50 ps for hold, the
+port budgets keep their values in ns (digitizer 3.5, result 3.1, register port
+18), and the shift mode stays at 25 MHz on both clocks. The grade is a fresh
+layout of the released RTL with release 1.1's patch applied, in release 1.0's
+outline with the same pins, pin order and supplies, so it drops into the
+place of the 128 MHz macro. Releases 1.0 and 1.1 are rebuilt unchanged beside
+it.
+
+Make copies the project to ``build/140mhz/src``, applies release 1.1's patch
+and any timing patch of the grade from ``grades/140mhz/``, and runs the flow
+there with ``flow/settings_140mhz.tcl`` read over the shared settings. The
+grade's functional constraints differ from release 1.0's only in the period.
+Synthesis reads them too, so it maps for 7.1428 ns.
+
+Budgets at 7.1428 ns
+~~~~~~~~~~~~~~~~~~~~
+
+A register-to-register path between balanced clocks at the slow corner has
+7.143 - 0.235 = 6.91 ns, less a scan flop's setup of about 0.1 ns and the
+derates on the clock paths below the common trunk (about 0.12 ns at an
+insertion delay of 1.75 ns), so about 6.69 ns for clock-to-output, logic and
+wire, all late-derated by 5%. The kit's Liberty gives read data 6.4 to 6.7 ns
+after the clock for the 512x64 baseline banks and 5.2 to 5.6 ns for the
+256-word memories. With the 5% derate the baseline read needs up to 7.04 ns,
+0.35 ns more than a balanced clock allows.
+
+The table gives each path class at both periods. Both columns come from the
+flow's timing of release 1.1's routed layout at the slow corner on its
+extracted wires, with release 1.0's period and then the grade's, before any
+change. The count is of endpoints that miss 7.1428 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 8 36
+
+   * - Path class
+     - 7.8125 ns
+     - 7.1428 ns
+     - Misses
+     - What closes it
+   * - Baseline read, bank to ``read_data_even`` and ``read_data_odd``
+     - +0.433
+     - -0.237
+     - 128
+     - Early clock on both banks, lead 0.5 ns or more
+   * - Accumulate, ``accumulate_first`` through the 28-bit sum
+     - +0.379
+     - -0.290
+     - 126
+     - Synthesis and repair at 7.1428 ns
+   * - ``dig_valid`` into the record banks' clock gate enable
+     - +0.487
+     - -0.183
+     - 1
+     - Repair sizes the six gates after the port
+   * - Multiply, tap into the product
+     - +0.537
+     - -0.133
+     - 2
+     - Synthesis and repair at 7.1428 ns
+   * - Coefficient read, memory to the lanes' tap registers
+     - +0.606
+     - -0.064
+     - 1
+     - Early clock on the eight coefficient memories
+   * - Core reset recovery, reset tree to the tiles
+     - +0.725
+     - +0.056
+     - 0
+     - Repair
+   * - Tile maximum into the merge
+     - +1.024
+     - +0.354
+     - 0
+     - Nothing
+   * - Record read, bank to the sequencer's word register
+     - +1.148
+     - +0.478
+     - 0
+     - Nothing, the record banks keep a balanced clock
+   * - Sample broadcast, channel select into the tile copies
+     - +1.162
+     - +0.492
+     - 0
+     - Nothing
+   * - Lane clock gate enables, from each tile's copy registers
+     - over +2.1
+     - over +1.5
+     - 0
+     - Nothing, fanout of eight or fewer
+   * - Result outputs and ``res_ready``
+     - over +2.1
+     - over +1.5
+     - 0
+     - Nothing
+   * - Address, write data, mask and enables into every memory
+     - +4.98
+     - +4.31
+     - 0
+     - Pays for the early clock
+
+The register port runs on ``clk_reg`` at 40 ns and its crossing bounds follow
+``clk_core``'s period, so the bound into the core's synchronizer and held-field
+registers shrinks from 7.81 to 7.14 ns. Those paths have over 5 ns of slack at
+7.8125 ns.
+
+Clock plan
+~~~~~~~~~~
+
+The baseline banks and the eight coefficient memories are clocked early. Each
+of their clock pins is taken off the clock before the tree is built, and
+after it is hung on the nearest trunk tap through a buffer of its own at the
+pin (``clock_early_*``). The tree below a tap adds about 1.1 ns before the
+registers at the slow corner, so the memory's clock leads the mean register
+arrival by about that much less its buffer and wire. The record banks keep a
+balanced clock, because their read has 0.3 ns or more in hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Lead of the mean register arrival over an early memory's clock pin
+     - Slow corner
+     - Fast corner
+   * - Planned window
+     - 0.50 to 1.30 ns
+     - 0.20 to 0.70 ns
+
+The lower bound at the slow corner covers the baseline read's 0.35 ns with
+0.15 ns of margin. The paths that pay for the lead are the address, write
+data, mask and enable paths into the early memories, which keep at least
+4.31 - 1.30 = 3.0 ns. At the fast corner the read into a register at the
+memory's pins has 1.7 ns or more of hold slack with a balanced clock (read
+data 1.77 ns after the clock at the least), so a lead of 0.70 ns leaves
+1.0 ns. Hold into the memories, whose hold times reach 0.32 ns at the fast
+corner, gains the lead. The shift mode uses the same tree, the memories stay
+disabled while ``scan_en`` is high, and no chain passes a memory, so the
+shift mode's hold sees the same lead with no path that it shortens.
+``make macro-clock`` reads the clock pin arrivals of every memory on the
+routed layout in one session for each corner and fails where an early
+memory lies outside the window.
+
+Floorplan and closure
+~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan, the outline, the pins and the grid are release 1.0's, and no
+macro moves. The grade closes by implementation: synthesis at 7.1428 ns, the
+early clock, and repair at the new period in every stage. An RTL change for
+timing would be a patch of its own in ``grades/140mhz/``, keeping every
+register and its cycle so that equivalence to release 1.1's RTL holds and the
+testbench runs on it unchanged. None is needed.
+
 Measured figures
 ----------------
 
