@@ -60,7 +60,7 @@ set trunk [get_nets -of_objects [get_pins -of_objects $root -filter "direction =
 
 # Find the clock pins of the memories that the clock plan clocks early
 set early_pins {}
-foreach pattern $early_clock_macros {
+foreach pattern [dict keys $early_clock_macros] {
     foreach inst [get_cells $pattern] {
         lappend early_pins [get_full_name [get_pins -of_objects $inst -filter "lib_pin_name == A_CLK"]]
     }

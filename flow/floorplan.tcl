@@ -233,11 +233,34 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # pins the north edge over the west strip, where the register port stands.
 set record_top [expr {$record_y + $record_height + $macro_halo}]
 set spine_x [expr {$west_column + $coefficient_width}]
-set_io_pin_constraint -pin_names [get_ports $west_pins] -region [format "left:%.2f-%.2f" [expr {$c0_y + $macro_halo}] [expr {$core_top - $pin_margin}]]
-set_io_pin_constraint -pin_names [get_ports $east_pins] -region [format "right:%.2f-%.2f" $baseline_y [expr {$c3_y - $macro_halo}]]
-set_io_pin_constraint -pin_names [get_ports reg_*] -region [format "top:%.2f-%.2f" $margin_x $record_a_x]
-set_io_pin_constraint -pin_names [get_ports {clk_* rst_* scan_*}] -region [format "top:%.2f-%.2f" $spine_x [expr {$spine_x + $spine_width}]]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -exclude bottom:*
+if {$pins_from_lef eq ""} {
+    set_io_pin_constraint -pin_names [get_ports $west_pins] -region [format "left:%.2f-%.2f" [expr {$c0_y + $macro_halo}] [expr {$core_top - $pin_margin}]]
+    set_io_pin_constraint -pin_names [get_ports $east_pins] -region [format "right:%.2f-%.2f" $baseline_y [expr {$c3_y - $macro_halo}]]
+    set_io_pin_constraint -pin_names [get_ports reg_*] -region [format "top:%.2f-%.2f" $margin_x $record_a_x]
+    set_io_pin_constraint -pin_names [get_ports {clk_* rst_* scan_*}] -region [format "top:%.2f-%.2f" $spine_x [expr {$spine_x + $spine_width}]]
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -exclude bottom:*
+} else {
+    # Put each signal pin where the earlier release's abstract has it, so that this layout takes its place
+    set abstract [open $pins_from_lef]
+    set pin ""
+    set placed 0
+    while {[gets $abstract line] >= 0} {
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+            set pin $name
+            set layer ""
+        } elseif {[regexp {^\s*USE\s+(POWER|GROUND)} $line]} {
+            set pin ""
+        } elseif {$pin ne "" && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+        } elseif {$pin ne "" && $layer ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+            place_pin -pin_name $pin -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+                -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+            incr placed
+            set pin ""
+        }
+    }
+    close $abstract
+    puts "floorplan: $placed pins placed as in $pins_from_lef"
+}
 
 # Swap every flop for its scan twin
 # This is done by database edits before the grid is built, because the stock scan replacement crashes on this

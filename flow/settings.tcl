@@ -22,7 +22,8 @@ set least_band 40.0
 set pin_margin 10.0
 set macro_orientations {R0 MX}
 
-# Pin sides by prefix
+# Pin sides by prefix, or an earlier release's abstract whose pins the layout must keep
+set pins_from_lef ""
 set west_pins {dig_*}
 set east_pins {res_*}
 set north_pins {reg_* clk_* rst_* scan_*}
@@ -73,7 +74,8 @@ set corner_views {
 }
 
 # Clock tree
-# Memories named here are clocked ahead of the registers by a buffer of their own on the root's net.
+# Memories named here by instance pattern, each with its planned lead by corner, are clocked ahead of the
+# registers by a buffer of their own on a trunk tap.
 set early_clock_macros {}
 set early_clock_buffer sg13g2_buf_16
 set clock_root_cell sg13g2_buf_16

@@ -405,7 +405,8 @@ def main():
     parser.add_argument("--tied", nargs="*", default=[],
                         help="MODE=PATTERN: outputs that the design ties off in that mode, so they carry no arc")
     parser.add_argument("--files", nargs="*", default=[], help="further views that must exist and not be empty")
-    parser.add_argument("--same-lef", help="an earlier release's LEF, which the new one must equal but for comments")
+    parser.add_argument("--same-lef", help="an earlier release's LEF, which the new one must equal but for comments "
+                        "and the pins' antenna figures, which follow the routing inside")
     args = parser.parse_args()
     check = Checker()
     tied = {}
@@ -439,7 +440,8 @@ def main():
             if not os.path.exists(path):
                 return None
             with open(path) as text:
-                return [line.rstrip() for line in text if line.strip() and not line.lstrip().startswith("#")]
+                return [line.rstrip() for line in text
+                        if line.strip() and not line.lstrip().startswith(("#", "ANTENNA"))]
         built = statements(os.path.join(args.views_dir, f"{args.top}.lef"))
         earlier = statements(args.same_lef)
         changed = None
