@@ -6,7 +6,9 @@ before any RTL was written, by working concrete cases through it. A second
 reading of the plan added cases D1 to D5, a review of the revised floorplan
 (record banks at the top of the spine, outline of 1.3 to 1) added cases F1 to
 F5, and a review of the baseline hold of release 1.1, against the hand-off
-sheet, the changed specification and the RTL patch, added cases H1 to H5.
+sheet, the changed specification and the RTL patch, added cases H1 to H5. A
+review of the 140 MHz grade's plan, against the hand-off sheet, the grade's
+limits and the memories' Liberty views, added cases G1 to G5.
 Each row gives the failing case, its severity, the fix now in the
 specification or the plan, and the testbench run or flow run that covers it. Testbench runs are named by their plusargs, and
 flow figures come from the runs recorded under ``runs/``.
@@ -259,6 +261,59 @@ flow figures come from the runs recorded under ``runs/``.
        the Resets table names ``CONTROL`` among them.
      - ``+test=reset_core``, ``+test=reset_cross``
 
+   * - G1
+     - A core reset changes the memories' enable, address and data registers
+       through the reset tree and their reset-to-output arcs, which the timer
+       leaves out by default. The reset tree's longest branch arrives about
+       0.06 ns before the tiles' recovery limit at 7.1428 ns, so a memory
+       input register at the end of such a branch would change inside the
+       setup window of the early memory's next edge, and a write could land
+       at a wrong word.
+     - high
+     - ``make macro-clock`` times the reset paths into every memory input for
+       setup and hold at both corners, with the reset-to-output arcs
+       enabled, and fails on a miss. The memories' own registers sit on
+       short branches of the reset tree.
+     - ``make macro-clock`` (memory reset setup and hold, slow and fast)
+   * - G2
+     - The plan took a scan flop's setup as 0.1 ns, its fast-corner value. At
+       the slow corner it is 0.30 to 0.34 ns, so the budget is 6.48 ns, the
+       baseline read needs a lead of 0.56 ns, and the window's lower bound of
+       0.50 ns did not cover it. The lead was also measured against the mean
+       of all registers, not against the registers that capture the read.
+     - medium
+     - The budget is restated, the baseline banks' slow window is 0.65 to
+       1.30 ns (the coefficient memories', whose read needs less, 0.25 to
+       1.30 ns), and the lead is measured against the mean clock arrival of
+       the registers that capture each memory's read data.
+     - ``make macro-clock``, sign-off setup at the slow corner
+   * - G3
+     - The grade keeps release 1.0's grid and had no statement on power or
+       static IR drop at 140 MHz. The current rises with the frequency, by
+       about 9% at the same activity.
+     - medium
+     - Release 1.0's drop is 0.14% of VDD, so the grade's stays far below
+       3%. The power runs take the testbench's activity with ``clk_core`` at
+       7.1428 ns.
+     - Sign-off ir and power on the grade, ``make grade-power``
+   * - G4
+     - The plan gave the memories' hold times as up to 0.32 ns at the fast
+       corner. The Liberty gives up to 0.64 ns (address) there and 1.38 ns at
+       the slow corner. No check fails, because the lead only helps hold into
+       the memories.
+     - low
+     - The figures are corrected.
+     - Sign-off hold at both corners
+   * - G5
+     - The testbench's product run sends 3 beats in 32 cycles, 52.5 MS/s at
+       140 MHz, against the product rate's 48 MS/s (34.3% of the block's
+       capacity). The 55% check stays conservative, but the figure
+       overstates the product-rate power.
+     - low
+     - The power table names the figure an upper bound of the product-rate
+       power, from 37.5% of capacity.
+     - ``make grade-power``
+
 The review of release 1.1 also worked these cases and found them as
 specified: a ``CONTROL`` write meeting a record before its baseline read,
 between the read and its decision, at its decision edge, between the decision
@@ -271,3 +326,15 @@ record's nozzle; scan shift of the new flop through its gate's test enable;
 reads of ``CONTROL`` with bits 31:1 written as ones; two records of one nozzle
 in a row with the bit changing between them; and the register port's read
 data after a ``CONTROL`` write, which ``reg_rdata`` does not load.
+
+The review of the 140 MHz grade also worked these cases and found no fault:
+memory read data into a register at the fast corner with a lead of 0.70 ns
+(about 1.0 ns of hold slack left); register paths into the memories, which
+keep over 3 ns of setup at the largest lead; the shift mode, in which no chain
+passes a memory and ``scan_en`` into the memories' enables gains the lead; the
+lane clock gates' enables (about 5 ns in hand); the result outputs and
+``res_ready`` (3.81 ns available); the scan port budgets in the functional
+mode (1.79 ns at 25% of the period); the register port's 18 ns budgets on
+``clk_reg``; the register port crossing, whose held fields are used at least
+two core periods after the request; the idle ratio, which does not rise with
+the frequency; and the product-rate ratio, estimated at about 44%.

@@ -427,13 +427,13 @@ Budgets at 7.1428 ns
 ~~~~~~~~~~~~~~~~~~~~
 
 A register-to-register path between balanced clocks at the slow corner has
-7.143 - 0.235 = 6.91 ns, less a scan flop's setup of about 0.1 ns and the
+7.143 - 0.235 = 6.91 ns, less a scan flop's setup of 0.30 to 0.34 ns and the
 derates on the clock paths below the common trunk (about 0.12 ns at an
-insertion delay of 1.75 ns), so about 6.69 ns for clock-to-output, logic and
+insertion delay of 1.75 ns), so about 6.48 ns for clock-to-output, logic and
 wire, all late-derated by 5%. The kit's Liberty gives read data 6.4 to 6.7 ns
 after the clock for the 512x64 baseline banks and 5.2 to 5.6 ns for the
 256-word memories. With the 5% derate the baseline read needs up to 7.04 ns,
-0.35 ns more than a balanced clock allows.
+0.56 ns more than a balanced clock allows.
 
 The table gives each path class at both periods. Both columns come from the
 flow's timing of release 1.1's routed layout at the slow corner on its
@@ -522,40 +522,56 @@ The baseline banks and the eight coefficient memories are clocked early. Each
 of their clock pins is taken off the clock before the tree is built, and
 after it is hung on the nearest trunk tap through a buffer of its own at the
 pin (``clock_early_*``). The tree below a tap adds about 1.1 ns before the
-registers at the slow corner, so the memory's clock leads the mean register
-arrival by about that much less its buffer and wire. The record banks keep a
-balanced clock, because their read has 0.3 ns or more in hand.
+registers at the slow corner, so the memory's clock leads the registers that
+capture its read data by about that much less its buffer and wire. The record
+banks keep a balanced clock, because their read has 0.48 ns in hand.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Lead of the mean register arrival over an early memory's clock pin
+   * - Lead of the capturing registers' clock over the memory's clock pin
      - Slow corner
      - Fast corner
-   * - Planned window
-     - 0.50 to 1.30 ns
+   * - Baseline banks
+     - 0.65 to 1.30 ns
+     - 0.20 to 0.70 ns
+   * - Coefficient memories
+     - 0.25 to 1.30 ns
      - 0.20 to 0.70 ns
 
-The lower bound at the slow corner covers the baseline read's 0.35 ns with
-0.15 ns of margin. The paths that pay for the lead are the address, write
-data, mask and enable paths into the early memories, which keep at least
-4.31 - 1.30 = 3.0 ns. At the fast corner the read into a register at the
-memory's pins has 1.7 ns or more of hold slack with a balanced clock (read
-data 1.77 ns after the clock at the least), so a lead of 0.70 ns leaves
-1.0 ns. Hold into the memories, whose hold times reach 0.32 ns at the fast
-corner, gains the lead. The shift mode uses the same tree, the memories stay
-disabled while ``scan_en`` is high, and no chain passes a memory, so the
-shift mode's hold sees the same lead with no path that it shortens.
-``make macro-clock`` reads the clock pin arrivals of every memory on the
-routed layout in one session for each corner and fails where an early
-memory lies outside the window.
+The lower bound for the baseline banks at the slow corner covers their read's
+0.56 ns with about 0.1 ns of margin. The coefficient read misses by 0.06 ns
+with a balanced clock, so 0.25 ns leaves about 0.2 ns of margin. The memories
+of the lowest tile row and the baseline banks hang on the lowest tap, which
+the trunk reaches last, so they lead by about 0.3 ns less than the rest. The
+paths that pay for the lead are the address, write data, mask and enable
+paths into the early memories, which keep at least 4.31 - 1.30 = 3.0 ns. At
+the fast corner the read into a register at the memory's pins has 1.7 ns or
+more of hold slack with a balanced clock (read data 1.77 ns after the clock
+at the least), so a lead of 0.70 ns leaves 1.0 ns. The fast lower bound only
+tells an early memory from a balanced one, which lies within 0.1 ns of its
+registers. Hold into the memories, whose hold times reach 0.64 ns at the fast
+corner and 1.38 ns at the slow one, gains the lead. The shift mode uses the
+same tree, the memories stay disabled while ``scan_en`` is high, and no chain
+passes a memory, so the shift mode's hold sees the same lead with no path
+that it shortens.
+
+A core reset reaches the memories' enable, address and data registers through
+the reset tree and their reset-to-output arcs, which the timer leaves out
+unless asked. Such a path can change a memory input near the memory's next
+edge, which the early clock brings forward. ``make macro-clock`` reads the
+clock pin arrivals of every memory on the routed layout in one session for
+each corner, fails where an early memory lies outside the window, and times
+those reset paths into every memory for setup and hold.
 
 Floorplan and closure
 ~~~~~~~~~~~~~~~~~~~~~
 
-The floorplan, the outline, the pins and the grid are release 1.0's, and no
-macro moves. The grade closes by implementation: synthesis at 7.1428 ns, the
+The floorplan, the outline and the grid are release 1.0's, and no macro
+moves. Each pin is placed where release 1.0's abstract has it, because the pin
+placer follows the netlist and put some pins of the grade's netlist
+elsewhere. The grade closes by implementation: synthesis at 7.1428 ns, the
 early clock, and repair at the new period in every stage. An RTL change for
 timing would be a patch of its own in ``grades/140mhz/``, keeping every
 register and its cycle so that equivalence to release 1.1's RTL holds and the
