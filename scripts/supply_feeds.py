@@ -56,9 +56,6 @@ def main():
         "# cross the block's TopMetal1 supply pins.",
         "",
         "[power]",
-        'workload = "test=workload"',
-        'from_ns = "workload_start_ns"',
-        'to_ns = "workload_end_ns"',
     ]
     for net in ("VDD", "VSS"):
         points = []

@@ -2,6 +2,12 @@ include = ["signoff/nozzle_sensor_140mhz.limits.toml", "signoff/supply_feeds.tom
 design = "build/140mhz/design.json"
 patience = 3
 
+# Power of the drop analysis, from the bench's full-load run; the feed points come from supply_feeds.toml
+[power]
+workload = "test=workload,period_ns=7.1428"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 [files]
 synth = "build/140mhz/src/build/flow/nozzle_sensor.v"
 def = "build/140mhz/src/build/flow/final.def"

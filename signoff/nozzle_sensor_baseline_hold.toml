@@ -2,6 +2,12 @@ include = ["signoff/nozzle_sensor.limits.toml", "signoff/supply_feeds.toml"]
 design = "build/eco/baseline_hold/design.json"
 patience = 3
 
+# Power of the drop analysis, from the bench's full-load run; the feed points come from supply_feeds.toml
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 [files]
 synth = "build/eco/baseline_hold/synth/nozzle_sensor.v"
 def = "build/eco/baseline_hold/final.def"
