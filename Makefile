@@ -1,7 +1,7 @@
 # Nozzle health sensor
 
 SIGNOFF_CONFIG := signoff/nozzle_sensor.toml
-SIGNOFF_CORES ?= 5
+SIGNOFF_CORES ?= 7
 
 include flow/flow.mk
 -include flow/checks.mk
@@ -43,13 +43,14 @@ early: placed-def
 
 # Full sign-off of the three configurations from a clean checkout, with the own checks
 # SIGNOFF_FLAGS=--release applies the release bars, and --record renews runs/signoff.csv.
-# Every layout is built first, and the three sign-off runs then go side by side, each with its own cores.
+# Every layout is built first, and two sign-off runs then go side by side, each with its own cores. Three side by
+# side took more than the machine's 47 GB of memory, and one of them was stopped.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 3
+SIGNOFF_JOBS ?= 2
 signoff: final-def gds views
 	$(MAKE) eco-views
 	$(MAKE) grade-views
-	$(MAKE) -j $(SIGNOFF_JOBS) --output-sync=line signoff-1.0 signoff-1.1 signoff-1.2
+	$(MAKE) -j $(SIGNOFF_JOBS) --output-sync=line signoff-1.2 signoff-1.1 signoff-1.0
 
 # The power runs and the flow check come first, because faults of sign-off judge those checks on their reports.
 .PHONY: signoff-1.0 signoff-1.1 signoff-1.2
