@@ -20,6 +20,27 @@ nozzle_sensor,setup_slack_ns,0.448866
 nozzle_sensor,synth_cells,58037
 nozzle_sensor,timed_endpoints,47642
 nozzle_sensor,wire_length_um,3.98485e+06
+nozzle_sensor_140mhz,bench_idle_end_ns,32350
+nozzle_sensor_140mhz,bench_idle_start_ns,3775
+nozzle_sensor_140mhz,bench_latency_cycles,15
+nozzle_sensor_140mhz,bench_product_end_ns,2.28078e+06
+nozzle_sensor_140mhz,bench_product_start_ns,2.2149e+06
+nozzle_sensor_140mhz,bench_record_cycles,256
+nozzle_sensor_140mhz,bench_workload_end_ns,2.68491e+06
+nozzle_sensor_140mhz,bench_workload_start_ns,2.21489e+06
+nozzle_sensor_140mhz,cell_area_um2,1.27375e+06
+nozzle_sensor_140mhz,core_area_um2,3.56921e+06
+nozzle_sensor_140mhz,die_area_um2,3.65029e+06
+nozzle_sensor_140mhz,excepted_endpoints,996
+nozzle_sensor_140mhz,exceptions,22
+nozzle_sensor_140mhz,hold_slack_ns,0.04108
+nozzle_sensor_140mhz,max_delays_ns,47.1428
+nozzle_sensor_140mhz,period_ns,7.1428
+nozzle_sensor_140mhz,power_mw,140.705
+nozzle_sensor_140mhz,setup_slack_ns,0.202001
+nozzle_sensor_140mhz,synth_cells,57965
+nozzle_sensor_140mhz,timed_endpoints,47650
+nozzle_sensor_140mhz,wire_length_um,3.9097e+06
 nozzle_sensor_baseline_hold,bench_idle_end_ns,35064
 nozzle_sensor_baseline_hold,bench_idle_start_ns,3808
 nozzle_sensor_baseline_hold,bench_latency_cycles,15
