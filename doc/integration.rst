@@ -10,7 +10,9 @@ holds twelve SRAM macros.
 The ports and registers are specified in the interface specification. The
 figures below come from the layout that the flow of commit 01ae6b4 builds,
 which is release 1.0. Release 1.1 adds one register and changes no pin, and
-what it changes for you is listed under Release 1.1.
+what it changes for you is listed under Release 1.1. Release 1.2 runs release
+1.1's function at 140 MHz in the same outline and pins, and its clocks, timing
+views and power are listed under Release 1.2.
 
 Outline and keep-out
 --------------------
@@ -101,7 +103,7 @@ Clock         Corner  Sinks   Min (ns)  Mean (ns)  Max (ns)  Skew (ns)
 ``clk_reg``   fast    90      0.389     0.411      0.418     0.029
 ============  ======  ======  ========  =========  ========  =========
 
-The ``clk_core`` sinks are 11,089 flops and the twelve memories. Its tree has
+The ``clk_core`` sinks are 11,089 flops and the twelve memories, which this report counted among the sinks. Its tree has
 2,647 buffers and 382 clock gates, and that of ``clk_reg`` 31 and 2.
 
 Balance the chip's clock tree to the block's mean insertion delay. Treat each
@@ -383,6 +385,119 @@ scaling as for release 1.0, in the clean-checkout run that recorded release
      - 0.018
      - 8.7%
      - 15%
+
+Release 1.2, 140 MHz grade
+--------------------------
+
+Release 1.2 runs release 1.1's function with ``clk_core`` at 140 MHz
+(7.1428 ns at the slow corner). It is a layout of its own, built by
+``make grade-layout`` in ``build/140mhz/src``, and it takes the place of the
+128 MHz macro without change on your side:
+
+- The outline, the pins, their order and the supplies are release 1.0's. The
+  grade's LEF (``views/140mhz/nozzle_sensor.lef``) equals release 1.0's in
+  every statement but the pins' antenna figures, which follow the routing
+  inside the block. Use the grade's own LEF for the chip's antenna check.
+- The port budgets keep their values in ns (digitizer 3.5, result 3.1,
+  register port 18). The scan ports take 25% of the shorter period in the
+  functional mode (1.79 ns), and the shift mode stays at 25 MHz.
+- Use the grade's timing views (``views/140mhz/``, both modes at both corners)
+  with its GDS, netlist, SPEF and SDC, which ``make grade-views`` writes to
+  ``build/140mhz/src/build/views/``.
+- The grid and its feed points are release 1.0's, so the TopMetal2 straps
+  that feed release 1.0 feed the grade too.
+
+Insertion delay of the grade's registers, from its final layout's timing
+report (functional mode, extracted parasitics, memories left out):
+
+============  ======  ======  ========  =========  ========  =========
+Clock         Corner  Sinks   Min (ns)  Mean (ns)  Max (ns)  Skew (ns)
+============  ======  ======  ========  =========  ========  =========
+``clk_core``  slow    11,090  1.594     1.695      1.883     0.289
+``clk_core``  fast    11,090  0.651     0.721      0.803     0.152
+``clk_reg``   slow    90      0.939     0.957      1.021     0.082
+``clk_reg``   fast    90      0.380     0.399      0.410     0.029
+============  ======  ======  ========  =========  ========  =========
+
+Balance the chip's tree to these means, as for release 1.0. The baseline banks
+and the coefficient memories are clocked ahead of the registers on purpose,
+because their read data comes too late for a balanced clock at 7.1428 ns.
+``make grade-macro-clock`` reads their lead over the registers that capture
+their read data on the routed layout:
+
+==========================  ================  ================  ===============
+Memories                    Lead, slow (ns)   Lead, fast (ns)   Planned (slow)
+==========================  ================  ================  ===============
+Baseline banks              0.814 to 0.850    0.293 to 0.354    0.65 to 1.30
+Coefficient memories        0.619 to 0.971    0.226 to 0.401    0.25 to 1.30
+Record banks (balanced)     0.024 to 0.129    0.018 to 0.055    not early
+==========================  ================  ================  ===============
+
+The lead lies inside the block and changes nothing at its pins.
+
+Power of the grade comes from ``make grade-power`` on its routed database,
+with the testbench's runs at ``clk_core`` = 7.1428 ns and the same corners and
+wire scaling as for release 1.0. The product run sends 3 beats in 32 cycles,
+37.5% of the block's capacity. At 140 MHz the product rate of four channels at
+12 MS/s is 34.3% of the capacity, so the product-rate figure is an upper
+bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 18 16 14 14
+
+   * - Run
+     - Corner
+     - Window (us)
+     - Standard cells (mW)
+     - Memories (mW)
+     - Ratio to full load
+     - Limit
+   * - Full load
+     - typical
+     - 446.2
+     - 68.280
+     - 60.140
+     -
+     -
+   * - Product rate
+     - typical
+     - 39.0
+     - 29.802
+     - 8.862
+     - 43.6%
+     - 55%
+   * - Idle
+     - typical
+     - 28.6
+     - 6.378
+     - 0.003
+     - 9.3%
+     - 15%
+   * - Full load
+     - slow
+     - 446.2
+     - 56.656
+     - 51.044
+     -
+     -
+   * - Product rate
+     - slow
+     - 39.0
+     - 24.684
+     - 7.574
+     - 43.6%
+     - 55%
+   * - Idle
+     - slow
+     - 28.6
+     - 5.198
+     - 0.018
+     - 9.2%
+     - 15%
+
+Sign-off's own drop analysis of the grade, at the same 716 feed points a
+rail, reads 0.21% of VDD and 0.28% of VSS.
 
 Known limitations
 -----------------

@@ -129,3 +129,57 @@ has a record beside this table.
      - 0 router, 0 deck (main rules)
      - 1,295,064 and 1,295,329
      - 61.1%
+   * - `140 MHz grade, early memories on the root's net <release-1.2.rst>`__
+     - clock tree; the memories came out balanced, run stopped
+     - -0.344
+     - -39.964
+     - +0.178
+     - not routed
+     - not routed
+     - not recorded
+     - not recorded
+   * - `140 MHz grade, early memories on the trunk taps <release-1.2.rst>`__ (e2b50cf)
+     - GDS; sign-off timing checks passed, views check failed on moved pins
+     - +0.140; +0.297 (sign-off)
+     - 0
+     - +0.028; +0.046 (sign-off)
+     - 0
+     - 0 router
+     - 1,271,310
+     - 60.0%
+   * - `140 MHz grade, release 1.0's pins <release-1.2.rst>`__ (6ff5849)
+     - GDS; macro clock check failed at tiles 3 and 7
+     - +0.128
+     - 0
+     - +0.027
+     - 0
+     - 0 router
+     - 1,273,747
+     - 60.1%
+   * - `140 MHz grade, a window for each memory group <release-1.2.rst>`__ (47306ac)
+     - GDS, full sign-off (trial): 28 passed; power, ir, faults and record failed
+     - +0.128; +0.202 (sign-off)
+     - 0
+     - +0.027; +0.041 (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - 1,273,747
+     - 60.1%
+   * - `140 MHz grade, recorded sign-off run, clean checkout <release-1.2.rst>`__ (0d70069)
+     - three layouts to GDS, full sign-off of the grade: SIGNOFF PASS, 31 checks
+     - +0.202 (sign-off)
+     - 0
+     - +0.041 (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - 1,273,747
+     - 60.1%
+   * - `140 MHz grade, release run, clean checkout <release-1.2.rst>`__ (05d3a67)
+     - the grade to GDS, release sign-off: SIGNOFF PASS, 32 checks
+     - +0.202 (sign-off)
+     - 0
+     - +0.041 (sign-off)
+     - 0
+     - 0 router, 0 deck (main rules)
+     - 1,273,747
+     - 60.1%

@@ -17,16 +17,22 @@ the pin edges.
 
 Release 1.0 is signed off, and release 1.1 adds the baseline hold, a register
 that stops the baselines from learning, as an ECO on release 1.0's routed
-database. Each release has its own sign-off configuration
-(`signoff/nozzle_sensor.toml` and `signoff/nozzle_sensor_baseline_hold.toml`).
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
-5eaa338 signed off both: SIGNOFF PASS for release 1.0 (32 checks) and for
-release 1.1 (33 checks, frozen included), with the figures equal to the
-record and every own check of both passing. Every target of the hand-off
-sheet is met in both releases.
-`signoff/pending` is empty. The runs are recorded in `runs/release-1.0.rst`
-and `runs/release-1.1.rst`, and [Release 1.0](#release-10) and
-[Release 1.1](#release-11) say what was signed off and what stays open.
+database. Release 1.2 is a 140 MHz grade of release 1.1, laid out afresh in
+release 1.0's outline and pins, so that it takes the place of the 128 MHz
+macro. Each has its own sign-off configuration
+(`signoff/nozzle_sensor.toml`, `signoff/nozzle_sensor_baseline_hold.toml` and
+`signoff/nozzle_sensor_140mhz.toml`). `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
+5eaa338 signed off releases 1.0 and 1.1 (SIGNOFF PASS, 32 and 33 checks,
+figures equal to the record, every own check passing). The 140 MHz grade
+passed sign-off in the recorded run of a clean checkout of commit 0d70069
+(SIGNOFF PASS, 31 checks) with every own check passing. `make signoff-1.2 SIGNOFF_FLAGS=--release` from a clean checkout of commit
+05d3a67 then signed it off with the release bars (SIGNOFF PASS, 32 checks,
+record 23 of 23 figures equal).
+Every target of the hand-off sheet is met in the three releases.
+`signoff/pending` is empty. The runs are recorded in `runs/release-1.0.rst`,
+`runs/release-1.1.rst` and `runs/release-1.2.rst`, and
+[Release 1.0](#release-10), [Release 1.1](#release-11) and
+[Release 1.2](#release-12) say what was signed off and what stays open.
 
 ## Targets and measured results
 
@@ -40,33 +46,38 @@ same run. The release 1.1 column comes from the ECO's database as a clean
 checkout of commit 32036eb builds it: the sign-off run of
 `signoff/nozzle_sensor_baseline_hold.toml` with `--record`, and the own checks
 of release 1.1 on the same build (`make eco-power`, `make eco-checks`). The
-runs are described under `runs/`.
+release 1.2 column comes from the grade's layout as a clean checkout of commit
+0d70069 builds it: the sign-off run of `signoff/nozzle_sensor_140mhz.toml`
+with `--record` in `make signoff SIGNOFF_FLAGS=--record`, and the grade's own
+checks on the same build (`make grade-power`, `make grade-checks`,
+`make grade-views`). The runs are described under `runs/`.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Run |
-|---|---|---|---|---|
-| Core clock, setup at the slow corner (1.08 V, 125 C), functional mode | 7.8125 ns | +0.449 ns (fast corner +2.807 ns) | +0.449 ns (fast corner +2.807 ns) | sign-off, slack |
-| Hold, functional mode | 0 ns | +0.095 ns fast, +0.221 ns slow | +0.096 ns fast, +0.221 ns slow | sign-off, slack |
-| Shift mode at 25 MHz, setup and hold | 40 ns | setup +17.49 ns slow, hold +0.109 ns fast | setup +17.49 ns slow, hold +0.108 ns fast | sign-off, slack |
-| Digitizer, result and register port budgets | 3.5, 3.1, 18 ns | held by the SDC and met | held by the SDC and met | sign-off, sdc and slack |
-| Throughput, digitizer saturated | 256 cycles a record | 256 | 256 | bench, `+test=workload` |
-| Latency, tap 255 to `res_valid` | 74 cycles | 15 | 15 | bench, `+test=workload` |
-| Utilization after macros, halos and keep-out | 62% | 61.1% placed (1,295,064 of 2,118,927 um2 of rows) | 61.1% (1,295,329 um2) | `make finish`, sign-off, placement |
-| Outline aspect ratio | about 1.3 to 1 | 1.290 (die 2,170.08 x 1,682.10 um) | 1.290, outline and pins unchanged | `make check-floorplan`, sign-off, frozen |
-| Die area | at most 3,663,400 um2, within 7 mm2 | 3,650,292 um2 | 3,650,292 um2 | sign-off, goals |
-| Placed cells | about 100,000 planned, corrected in the plan to the measured size | 71,503 placed, 58,037 synthesized (56,718 logic cells against the size check's 150,000) | 71,521 placed, 58,048 synthesized from the patched RTL | sign-off, size |
-| Global route overflow before detailed routing | none | 0 tracks | no global route of the whole; the ECO's 106 nets routed with 0 router DRC markers | route stage, ECO stage |
-| Static IR drop | 3% a rail | 0.14% (1.71 mV) on VDD, 0.13% (1.55 mV) on VSS | 0.14% on VDD, 0.13% on VSS | sign-off, ir, fed every 100 um along the TopMetal1 pins |
-| Idle power, standard cells | 15% of full load | 8.9% typical (5.537 of 62.488 mW), 8.7% slow | 8.9% typical (5.542 of 62.488 mW), 8.7% slow | `make power-check`, `make eco-power` |
-| Power at product rate, standard cells | 55% of full load | 43.3% typical (27.074 mW), 43.3% slow | 43.3% typical (27.078 mW), 43.3% slow | `make power-check`, `make eco-power` |
-| Flops behind clock gates | 92% | 97.7% (10,918 of 11,179) | 97.7% (10,919 of 11,180) | `make gating-final`, `make eco-checks` |
-| Scan | 8 balanced chains, every flop | 8 chains of 1,397 or 1,398 flops, 6 lockup latches; shift of all chains passes | 8 chains of 1,397 or 1,398 flops, the new flop in chain 4; shift of all chains passes | `make check-floorplan`, `make scan-shift`, `make eco-checks` |
-| `scan_en` tree | a placed tree | depth 8, fanout at most 8, latest arrival 3.39 ns slow, 1.42 ns fast | as in 1.0, with one leaf buffer added for the new flop and gate | timing stage, ECO stage |
-| Control outputs after reset | none unknown | none unknown in 1,153 samples | none unknown in 1,153 samples | `make four-state-layout`, `make eco-checks` |
-| Keep-out, pin sides, macro orientation, layers | as specified | met | met | `make check-floorplan`, `make eco-floorplan` |
-| DRC and LVS | no marker | 0 DRC markers (density not checked); LVS clean | 0 DRC markers (density not checked); LVS clean | sign-off, drc and lvs |
-| Line and branch coverage | 90% | 99.5% and 99.0% | 99.5% and 99.0% of the patched RTL | sign-off, coverage |
-| Mutants caught | 85% and 70% (control) | 100% and 95% | 100% and 95% of the patched RTL | sign-off, mutants |
-| ECO of the baseline hold | no cell moved or removed; added cells and rerouted nets within the plan's bounds (56, 560) | | 0 moved, 0 removed, 0 resized; 18 cells added, 106 nets rerouted | sign-off, frozen and goals |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2, 140 MHz | Run |
+|---|---|---|---|---|---|
+| Core clock, setup at the slow corner (1.08 V, 125 C), functional mode | 7.8125 ns (1.2: 7.1428 ns) | +0.449 ns (fast corner +2.807 ns) | +0.449 ns (fast corner +2.807 ns) | +0.202 ns at 7.1428 ns (fast corner +2.289 ns) | sign-off, slack |
+| Hold, functional mode | 0 ns | +0.095 ns fast, +0.221 ns slow | +0.096 ns fast, +0.221 ns slow | +0.041 ns fast, +0.127 ns slow | sign-off, slack |
+| Shift mode at 25 MHz, setup and hold | 40 ns | setup +17.49 ns slow, hold +0.109 ns fast | setup +17.49 ns slow, hold +0.108 ns fast | setup +17.48 ns slow, hold +0.108 ns fast | sign-off, slack |
+| Digitizer, result and register port budgets | 3.5, 3.1, 18 ns | held by the SDC and met | held by the SDC and met | held by the SDC and met | sign-off, sdc and slack |
+| Throughput, digitizer saturated | 256 cycles a record | 256 | 256 | 256 | bench, `+test=workload` |
+| Latency, tap 255 to `res_valid` | 74 cycles | 15 | 15 | 15 | bench, `+test=workload` |
+| Utilization after macros, halos and keep-out | 62% | 61.1% placed (1,295,064 of 2,118,927 um2 of rows) | 61.1% (1,295,329 um2) | 60.1% (1,273,747 um2), 1,102 fewer hold buffers than 1.0 | `make finish`, sign-off, placement |
+| Outline aspect ratio | about 1.3 to 1 | 1.290 (die 2,170.08 x 1,682.10 um) | 1.290, outline and pins unchanged | 1.290, release 1.0's outline and pins | `make check-floorplan`, sign-off, frozen |
+| Die area | at most 3,663,400 um2, within 7 mm2 | 3,650,292 um2 | 3,650,292 um2 | 3,650,292 um2 | sign-off, goals |
+| Placed cells | about 100,000 planned, corrected in the plan to the measured size | 71,503 placed, 58,037 synthesized (56,718 logic cells against the size check's 150,000) | 71,521 placed, 58,048 synthesized from the patched RTL | 70,276 placed, 57,977 synthesized from the patched RTL | sign-off, size |
+| Global route overflow before detailed routing | none | 0 tracks | no global route of the whole; the ECO's 106 nets routed with 0 router DRC markers | 0 tracks | route stage, ECO stage |
+| Static IR drop | 3% a rail | 0.14% (1.71 mV) on VDD, 0.13% (1.55 mV) on VSS | 0.14% on VDD, 0.13% on VSS | 0.21% (2.46 mV) on VDD, 0.28% (3.38 mV) on VSS | sign-off, ir, fed every 100 um along the TopMetal1 pins |
+| Idle power, standard cells | 15% of full load | 8.9% typical (5.537 of 62.488 mW), 8.7% slow | 8.9% typical (5.542 of 62.488 mW), 8.7% slow | 9.3% typical (6.378 of 68.280 mW), 9.2% slow, at 140 MHz | `make power-check`, `make eco-power`, `make grade-power` |
+| Power at product rate, standard cells | 55% of full load | 43.3% typical (27.074 mW), 43.3% slow | 43.3% typical (27.078 mW), 43.3% slow | 43.6% typical (29.802 mW), 43.6% slow, at 37.5% of capacity (an upper bound) | `make power-check`, `make eco-power`, `make grade-power` |
+| Flops behind clock gates | 92% | 97.7% (10,918 of 11,179) | 97.7% (10,919 of 11,180) | 97.7% (10,919 of 11,180) | `make gating-final`, `make eco-checks`, `make grade-checks` |
+| Scan | 8 balanced chains, every flop | 8 chains of 1,397 or 1,398 flops, 6 lockup latches; shift of all chains passes | 8 chains of 1,397 or 1,398 flops, the new flop in chain 4; shift of all chains passes | 8 chains of 1,397 or 1,398 flops; shift of all chains passes | `make check-floorplan`, `make scan-shift`, `make eco-checks`, `make grade-checks` |
+| `scan_en` tree | a placed tree | depth 8, fanout at most 8, latest arrival 3.39 ns slow, 1.42 ns fast | as in 1.0, with one leaf buffer added for the new flop and gate | depth 8, latest arrival 3.39 ns slow, 1.42 ns fast | timing stage, ECO stage |
+| Control outputs after reset | none unknown | none unknown in 1,153 samples | none unknown in 1,153 samples | none unknown in 1,153 samples | `make four-state-layout`, `make eco-checks`, `make grade-checks` |
+| Keep-out, pin sides, macro orientation, layers | as specified | met | met | met | `make check-floorplan`, `make eco-floorplan`, `make grade-checks` |
+| Early memory clocks | the clock plan's window | | | baseline banks lead by 0.81 to 0.85 ns slow, 0.29 to 0.35 ns fast; coefficient memories 0.62 to 0.97 ns slow, 0.23 to 0.40 ns fast; all inside; reset paths into the memories met | `make grade-macro-clock` |
+| DRC and LVS | no marker | 0 DRC markers (density not checked); LVS clean | 0 DRC markers (density not checked); LVS clean | 0 DRC markers (density not checked); LVS clean | sign-off, drc and lvs |
+| Line and branch coverage | 90% | 99.5% and 99.0% | 99.5% and 99.0% of the patched RTL | 99.5% and 99.0% of the patched RTL | sign-off, coverage |
+| Mutants caught | 85% and 70% (control) | 100% and 95% | 100% and 95% of the patched RTL | 100% and 95% of the patched RTL | sign-off, mutants |
+| ECO of the baseline hold | no cell moved or removed; added cells and rerouted nets within the plan's bounds (56, 560) | | 0 moved, 0 removed, 0 resized; 18 cells added, 106 nets rerouted | not an ECO: a fresh layout of the patched RTL | sign-off, frozen and goals |
 
 ## Release 1.0
 
@@ -151,6 +162,62 @@ release 1.1 (coverage, mutants, gate simulation, equivalence, timing, layout,
 DRC, LVS, frozen, goals and faults), its views, its power runs and its
 four-state, scan-shift and gating checks.
 
+## Release 1.2
+
+Release 1.2 is release 1.1's function with `clk_core` at 140 MHz (7.1428 ns
+at the slow corner) for a faster digitizer. Every other limit is release
+1.0's. It is a fresh layout, not an ECO, and it keeps release 1.0's outline,
+pins, pin order and supplies, so it drops into the place of the 128 MHz macro:
+
+- `make grade-layout` copies the project to `build/140mhz/src`, applies
+  release 1.1's patch and any timing patch of the grade in `grades/140mhz/`
+  (none was needed), and runs the shared flow there with
+  `flow/settings_140mhz.tcl` read over the shared settings and the grade's
+  functional constraints (`constraints/nozzle_sensor_140mhz_func.sdc`).
+  Releases 1.0 and 1.1 rebuild unchanged beside it.
+- The baseline banks and the coefficient memories are clocked early, because
+  their read data comes too late for a balanced clock. The implementation
+  plan (Release 1.2, the 140 MHz grade) derives the budget of every path
+  class at 7.1428 ns and the planned lead of each memory group, and
+  `make grade-macro-clock` holds the routed layout to it and times the core
+  reset's paths into the memories. The design review's cases G1 to G5 cover
+  the plan.
+- Each pin is placed where release 1.0's LEF has it. The grade's LEF
+  (`views/140mhz/nozzle_sensor.lef`) equals release 1.0's but for the pins'
+  antenna figures, and the Liberty views of both modes at both corners are
+  committed beside it. `make grade-views` builds them with the GDS, netlist,
+  SPEF and SDC, and checks the LEF against release 1.0's.
+- The placed utilization is 60.1% against release 1.0's 61.1% and the 62%
+  target. Synthesis at 7.1428 ns gave about as many cells as at 7.8125 ns
+  (57,977 against 58,049), and the early memory clock made 1,123 of the hold
+  buffers before the memories' inputs unneeded (1,553 against 2,676, and
+  2,138 hold buffers in all against 3,240). Nothing raised it.
+- [runs/layout-140mhz.png](runs/layout-140mhz.png) shows the grade's routed
+  layout (`make grade-picture`).
+
+What was signed off:
+
+- `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit
+  0d70069, which built the three layouts and ran the command on the three
+  configurations: SIGNOFF PASS nozzle_sensor_140mhz, 31 checks passed, faults
+  2 of 2, and every own check of the grade passed on the same build. The
+  same run's sign-off of releases 1.0 and 1.1 did not finish cleanly (a
+  fault patch of release 1.0 that no longer applied, since fitted, and
+  release 1.1's run stopped for lack of memory), as `runs/release-1.2.rst`
+  records.
+- `make signoff-1.2 SIGNOFF_FLAGS=--release` in a clean checkout of commit
+  05d3a67, with the record's figures committed: SIGNOFF PASS
+  nozzle_sensor_140mhz, 32 checks passed, record 23 of 23 figures equal,
+  faults 2 of 2; every own check of the grade passed, and make exited 0 after 3,446 s. Releases 1.0 and 1.1 were not run again with
+  the release bars in this session (see Open items).
+
+Continuous integration (`make test`) runs for release 1.2 `make grade-ci`: the
+grade's flow through detailed routing with its checks, `signoff --early` on
+its placed design, the floorplan check and the equivalence proof of its
+netlist. `make signoff` adds the grade's views, power runs, the rest of the
+sign-off command on `signoff/nozzle_sensor_140mhz.toml` and its own checks
+(`make grade-checks`).
+
 ## Open items
 
 None of these blocks sign-off, and each is also listed in the integration
@@ -195,12 +262,32 @@ notes where it concerns the integrator.
   `res_ready` has been high, since the ports show a record's decision edge
   only then. With back-pressure it checks the "decided before the request"
   half of the rule.
+- The 140 MHz grade's early memory clocks are intentional skew inside the
+  block. The memories of the lowest tile row and the baseline banks hang on
+  the lowest trunk tap and lead by about 0.3 ns less than the rest, and the
+  smallest lead at the fast corner (0.226 ns, tile 7) stands 0.026 ns inside
+  its window.
+- The flow's clock report counted the memories' clock pins among the sinks
+  until the 140 MHz grade, so the clock tables of releases 1.0 and 1.1 in the
+  integration notes include the twelve memories.
+- The 140 MHz grade's product-rate power comes from the bench's product run
+  at 37.5% of the block's capacity, above the product rate's 34.3% at
+  140 MHz, so it is an upper bound.
+
+- Releases 1.0 and 1.1 were last signed off with the release bars from
+  commit 5eaa338. Since then the shared flow scripts, the synthesis script
+  and the sign-off configurations have changed for the 140 MHz grade; both
+  layouts rebuild unchanged (the recorded run of commit 0d70069 rebuilt their
+  views equal to the committed ones), but `make signoff` has not yet passed
+  on all three configurations from one clean checkout. In that recorded run
+  release 1.0 failed one fault, whose patch no longer applied and has been
+  fitted since, and release 1.1's run was stopped for lack of memory.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command of continuous integration: reference model self-test, `signoff` on lock, design, bench, coverage and mutants, the layout flow through detailed routing with its checks, the floorplan check, an early sign-off run on the placed design, and the equivalence proof of the routed netlist. For release 1.1 it adds `make eco-ci`: the patched model test, `signoff` on lock, design and bench of the patched design, the ECO through routing, its equivalence proof and the floorplan check of its layout |
+| `make test` | The test command of continuous integration: reference model self-test, `signoff` on lock, design, bench, coverage and mutants, the layout flow through detailed routing with its checks, the floorplan check, an early sign-off run on the placed design, and the equivalence proof of the routed netlist. For release 1.1 it adds `make eco-ci`: the patched model test, `signoff` on lock, design and bench of the patched design, the ECO through routing, its equivalence proof and the floorplan check of its layout. For release 1.2 it adds `make grade-ci`: the grade's flow through routing, its early sign-off run, floorplan check and equivalence proof |
 | `make finish` | Layout through the ECO stage, fill, final DEF and netlist, timing at both corners and GDS (`build/flow/`) |
 | `make views` | Hand-off views of the routed layout: LEF, Liberty of the functional and shift modes at the slow and fast corners, netlist, GDS, SPEF of both corners and each mode's SDC (`build/views/`). `make update-views` copies the LEF and Liberty to the committed `views/` folder |
 | `make sim` | Every testbench run on the RTL in the simulator |
@@ -209,7 +296,8 @@ notes where it concerns the integrator.
 | `make check-floorplan`, `make floorplan-picture` | The floorplan and scan targets on the placed design, and the floorplan picture |
 | `make eco-gds`, `make eco-timing`, `make eco-equivalence` | Release 1.1: the patched copy of the project, its synthesis, the logic patch, the ECO on the routed database of release 1.0 and its GDS (`build/eco/baseline_hold/`), the ECO's timing at both corners and its equivalence proof against the patched RTL |
 | `make eco-views`, `make eco-power`, `make eco-checks` | Release 1.1: the hand-off views, the power runs and the own checks (model, four-state, scan shift, gating, floorplan, equivalence) on the ECO's database with the patched testbench. `make eco-update-views` copies the LEF and Liberty to `views/1.1/` |
-| `make signoff` | From a clean checkout: both layouts, the views, the power runs, the whole sign-off command on both releases' configurations, side by side, and every own check of each. `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make grade-layout`, `make grade-macro-clock`, `make grade-views`, `make grade-power`, `make grade-checks` | Release 1.2: the patched copy and the 140 MHz layout to GDS (`build/140mhz/src/build/flow/`), the early memory clock check, the hand-off views checked against release 1.0's LEF, the power runs at 140 MHz, and the own checks (model, four-state, scan shift, gating, macro clock, equivalence, floorplan). `make grade-update-views` copies the LEF and Liberty to `views/140mhz/` |
+| `make signoff` | From a clean checkout: the three layouts, the views, the power runs, the whole sign-off command on the three configurations, side by side, and every own check of each. `SIGNOFF_FLAGS=--release` applies the release bars |
 
 `build/` holds every generated file. Make it a link to a folder outside the
 checkout if you like; every result is rebuilt from the committed files, and a
@@ -230,10 +318,11 @@ does not contain.
 | `model/` | Reference model and the generator of `tests/cases/` |
 | `tests/` | Test cases, four-state and scan-shift benches, and the faults that sign-off plants in the own checks (`tests/faults/`) |
 | `constraints/` | SDC by mode, clock and interface |
-| `flow/` | Layout scripts and make rules, one script per stage |
-| `views/` | The committed LEF and Liberty views of release 1.0, generated by `make update-views`, and of release 1.1 in `views/1.1/`, generated by `make eco-update-views` |
+| `flow/` | Layout scripts and make rules, one script per stage, and the settings of release 1.0 and of the 140 MHz grade |
+| `views/` | The committed LEF and Liberty views of release 1.0, generated by `make update-views`, of release 1.1 in `views/1.1/`, generated by `make eco-update-views`, and of release 1.2 in `views/140mhz/`, generated by `make grade-update-views` |
+| `grades/` | Release 1.2: the make rules of the 140 MHz grade |
 | `eco/` | Release 1.1: the patch of RTL, model and testbench, the ECO's layout and timing scripts and its make rules |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | Own checks: floorplan, flow, clock gating, power, views |
-| `signoff/` | Sign-off configurations of both releases, locked limits and the pending list |
+| `signoff/` | Sign-off configurations of the three releases, locked limits and the pending list |
 | `runs/` | Table of runs, run records, pictures and report excerpts |
