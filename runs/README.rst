@@ -183,3 +183,21 @@ has a record beside this table.
      - 0 router, 0 deck (main rules)
      - 1,273,747
      - 60.1%
+   * - `release run of the three releases, clean checkout <release-1.2.rst>`__ (f184156)
+     - three layouts to GDS, release sign-off of all three: SIGNOFF PASS, 32, 33 and 32 checks
+     - +0.202 (grade), +0.449 (1.0, 1.1) (sign-off)
+     - 0
+     - +0.041 (grade), +0.095 and +0.096 (sign-off)
+     - 0 (1.0 and the grade)
+     - 0 router, 0 deck (main rules)
+     - 1,273,747; 1,295,064 and 1,295,329
+     - 60.1%; 61.1%
+   * - `recorded run of the three releases, clean checkout <release-1.2.rst>`__ (f184156)
+     - three layouts to GDS, sign-off of all three with --record; runs/signoff.csv unchanged
+     - as the release run
+     - 0
+     - as the release run
+     - 0 (1.0 and the grade)
+     - 0 router, 0 deck (main rules)
+     - as the release run
+     - as the release run

@@ -131,3 +131,10 @@ documents and this record.
 What was not run: the density rules of the DRC deck, an ATPG run, and timing
 of a capture mode of its own (the hand-off sheet names the functional and the
 shift mode only).
+
+After the shared flow, the synthesis script and the sign-off configurations
+gained the 140 MHz grade, ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout of commit f184156 rebuilt this release unchanged and signed it
+off again with the release bars (SIGNOFF PASS nozzle_sensor: 32 checks passed,
+faults 9 of 9, record 23 of 23 figures equal, every own check passing). The
+140 MHz grade's run record quotes that run.

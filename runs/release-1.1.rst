@@ -144,6 +144,13 @@ check with the LEF equal to release 1.0's. Those of release 1.0 passed as
 well. The release DRC leaves out the deck's extra rules above 10,000 cells;
 the recorded run above ran them with 0 markers.
 
+After the shared flow, the synthesis script and the sign-off configurations
+gained the 140 MHz grade, ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout of commit f184156 rebuilt this release unchanged and signed it
+off again with the release bars (SIGNOFF PASS nozzle_sensor_baseline_hold: 33
+checks passed, frozen 4 of 4, record 23 of 23 figures equal, every own check
+passing). The 140 MHz grade's run record quotes that run.
+
 Release 1.0 against release 1.1
 -------------------------------
 

@@ -297,17 +297,54 @@ netlists, scan shift through 8 chains and 11,180 flops, 97.7% of flops gated,
 ``make macro-clock`` at both corners, the equivalence proof and the
 floorplan check). Make exited 0 after 3,446 s.
 
-Releases 1.0 and 1.1 were not run through ``make signoff`` again with the
-release bars in this session, because the three configurations do not fit
-side by side in memory and one after another they did not fit in the time
-left. Their layouts rebuilt unchanged in the recorded run: release 1.0's
-21 figures were written equal to its record and its views passed the
-rebuilt check, and release 1.1's views passed the rebuilt check and its
-frozen check passed. A run of ``make signoff-1.1 SIGNOFF_FLAGS=--release`` in
-the recorded run's clone (commit 0d70069) was still running when this record was
-written (lock, rebuilt, design, size, structure, frozen, equiv, crossings, grid,
-antenna and placement had passed after 2,307 s; its verdict is not part of
-this record).
+Releases 1.0 and 1.1 were not run through ``make signoff`` with the release
+bars at that commit, because the three configurations do not fit side by
+side in memory. Their layouts rebuilt unchanged in the recorded run: release
+1.0's 21 figures were written equal to its record and its views passed the
+rebuilt check, and release 1.1's views passed the rebuilt check and its frozen
+check passed.
+
+Release run of the three releases
+---------------------------------
+
+A fresh clone of commit f184156, with its build folder linked to an empty
+folder, ran ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=1``: the
+three layouts to GDS with their views and power runs, and then the command
+with the release bars on the three configurations one after another (7 jobs
+each), each followed by its own checks. All three passed::
+
+    PASS  faults       2 of 2 items passed, 729 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS nozzle_sensor_140mhz: 32 passed; not applicable: frozen, levels
+    PASS  frozen       4 of 4 items passed, 274 s
+    PASS  faults       2 of 2 items passed, 390 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS nozzle_sensor_baseline_hold: 33 passed; not applicable: levels
+    PASS  faults       9 of 9 items passed, 78 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS nozzle_sensor: 32 passed; not applicable: frozen, levels
+
+Every own check passed on the same build. For the grade: ``make grade-power``
+(power PASS), the views check against release 1.0's LEF, and
+``make grade-checks`` with the same memory leads as the recorded run (baseline
+banks 0.814 and 0.850 ns slow, 0.293 and 0.354 ns fast, coefficient memories
+0.619 to 0.971 ns slow and 0.226 to 0.401 ns fast, memory reset paths +0.651 ns
+setup slow and +0.638 ns hold fast), scan shift through 8 chains and 11,180
+flops, 97.7% of flops gated, the equivalence proof and the floorplan check.
+For release 1.1: ``make eco-power`` and ``make eco-checks``. For release 1.0:
+the power ratios (idle 8.9%, product rate 43.3% at the typical corner), the
+four-state runs on RTL, synthesized and routed netlists (none of 1,153
+samples unknown), the scan shift through 11,179 flops, 97.7% of flops gated,
+the floorplan check and the equivalence proof ("the netlist equals the
+RTL"). Make exited 0 after about 211 minutes.
+
+Beside it, a second fresh clone of the same commit ran ``make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=1``. SIGNOFF PASS on the three
+configurations (31, 32 and 31 checks passed, record not applicable), every own
+check of each passed, and ``runs/signoff.csv`` came out unchanged, so the
+three layouts and their figures repeat exactly from a clean checkout. Make
+exited 0 after about 305 minutes, longer because it shared the machine with
+the release run and a CI run.
 
 What was not run
 ----------------

@@ -21,13 +21,14 @@ database. Release 1.2 is a 140 MHz grade of release 1.1, laid out afresh in
 release 1.0's outline and pins, so that it takes the place of the 128 MHz
 macro. Each has its own sign-off configuration
 (`signoff/nozzle_sensor.toml`, `signoff/nozzle_sensor_baseline_hold.toml` and
-`signoff/nozzle_sensor_140mhz.toml`). `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
-5eaa338 signed off releases 1.0 and 1.1 (SIGNOFF PASS, 32 and 33 checks,
-figures equal to the record, every own check passing). The 140 MHz grade
-passed sign-off in the recorded run of a clean checkout of commit 0d70069
-(SIGNOFF PASS, 31 checks) with every own check passing. `make signoff-1.2 SIGNOFF_FLAGS=--release` from a clean checkout of commit
-05d3a67 then signed it off with the release bars (SIGNOFF PASS, 32 checks,
-record 23 of 23 figures equal).
+`signoff/nozzle_sensor_140mhz.toml`). `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of commit f184156 rebuilt the three releases to GDS and
+signed off all three with the release bars: SIGNOFF PASS
+nozzle_sensor_140mhz (32 checks), nozzle_sensor_baseline_hold (33) and
+nozzle_sensor (32), each with its figures equal to the record, and every own
+check of each passed. The recorded run of another clean checkout of the same
+commit (`make signoff SIGNOFF_FLAGS=--record`) wrote `runs/signoff.csv`
+unchanged.
 Every target of the hand-off sheet is met in the three releases.
 `signoff/pending` is empty. The runs are recorded in `runs/release-1.0.rst`,
 `runs/release-1.1.rst` and `runs/release-1.2.rst`, and
@@ -50,7 +51,9 @@ release 1.2 column comes from the grade's layout as a clean checkout of commit
 0d70069 builds it: the sign-off run of `signoff/nozzle_sensor_140mhz.toml`
 with `--record` in `make signoff SIGNOFF_FLAGS=--record`, and the grade's own
 checks on the same build (`make grade-power`, `make grade-checks`,
-`make grade-views`). The runs are described under `runs/`.
+`make grade-views`). The recorded and release runs of commit f184156, on
+clean checkouts, gave the same figures for all three releases. The runs are
+described under `runs/`.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2, 140 MHz | Run |
 |---|---|---|---|---|---|
@@ -98,6 +101,10 @@ What was signed off:
   every own check: SIGNOFF PASS, 32 checks passed. Its verdict lines are
   quoted in `runs/release-1.0.rst`, with those of the recorded run that wrote
   `runs/signoff.csv`.
+- `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
+  f184156, which rebuilds and signs off the three releases: SIGNOFF PASS
+  nozzle_sensor, 32 checks passed, record 23 of 23 figures equal, faults 9 of
+  9, and every own check passed (`runs/release-1.2.rst`).
 - Every target in the table above, with `signoff/pending` empty.
 
 To rebuild the views from a clean checkout:
@@ -153,6 +160,11 @@ What was signed off:
   own check passed; exit 0 after 73 minutes. Later commits change only
   documents and records, and add the ECO picture with its script and make
   target.
+- `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of commit
+  f184156, after the shared flow gained the 140 MHz grade: SIGNOFF PASS
+  nozzle_sensor_baseline_hold, 33 checks passed, frozen 4 of 4, record 23 of
+  23 figures equal, faults 2 of 2, and every own check of release 1.1 passed
+  (`runs/release-1.2.rst`).
 
 Continuous integration (`make test`) runs for release 1.1 the patched model
 test, sign-off's lock, design and bench checks on the patched design, the ECO
@@ -208,8 +220,20 @@ What was signed off:
 - `make signoff-1.2 SIGNOFF_FLAGS=--release` in a clean checkout of commit
   05d3a67, with the record's figures committed: SIGNOFF PASS
   nozzle_sensor_140mhz, 32 checks passed, record 23 of 23 figures equal,
-  faults 2 of 2; every own check of the grade passed, and make exited 0 after 3,446 s. Releases 1.0 and 1.1 were not run again with
-  the release bars in this session (see Open items).
+  faults 2 of 2; every own check of the grade passed, and make exited 0 after 3,446 s.
+- `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of commit
+  f184156, which rebuilt the three layouts to GDS with their views and power
+  runs and ran the command with the release bars on the three configurations
+  one after another, each followed by its own checks: SIGNOFF PASS
+  nozzle_sensor_140mhz (32 checks, record 23 of 23 figures equal, faults 2 of
+  2), nozzle_sensor_baseline_hold (33 checks) and nozzle_sensor (32 checks).
+  Every own check of each release passed, and make exited 0 after about 211
+  minutes. The grade's
+  figures, memory leads and power ratios equal those of the recorded run.
+- `make signoff SIGNOFF_FLAGS=--record` in another clean checkout of commit
+  f184156, beside it: SIGNOFF PASS on the three configurations (31, 32 and
+  31 checks, record not applicable), every own check passing, and
+  `runs/signoff.csv` rewritten without a change.
 
 Continuous integration (`make test`) runs for release 1.2 `make grade-ci`: the
 grade's flow through detailed routing with its checks, `signoff --early` on
@@ -274,14 +298,6 @@ notes where it concerns the integrator.
   at 37.5% of the block's capacity, above the product rate's 34.3% at
   140 MHz, so it is an upper bound.
 
-- Releases 1.0 and 1.1 were last signed off with the release bars from
-  commit 5eaa338. Since then the shared flow scripts, the synthesis script
-  and the sign-off configurations have changed for the 140 MHz grade; both
-  layouts rebuild unchanged (the recorded run of commit 0d70069 rebuilt their
-  views equal to the committed ones), but `make signoff` has not yet passed
-  on all three configurations from one clean checkout. In that recorded run
-  release 1.0 failed one fault, whose patch no longer applied and has been
-  fitted since, and release 1.1's run was stopped for lack of memory.
 
 ## Using the repository
 
