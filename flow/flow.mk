@@ -52,7 +52,7 @@ pdn: floorplan
 	$(call stage,pdn,$(FLOW_DIR)/floorplan.stamp $(LAYOUT_SCRIPTS) flow/pdn.tcl,$(call place_route,flow/pdn.tcl,$(FLOW_DIR)/pdn.log),$(FLOW_DIR)/pdn.odb $(FLOW_DIR)/pdn.def)
 
 place: pdn
-	$(call stage,place,$(FLOW_DIR)/pdn.stamp $(LAYOUT_SCRIPTS) flow/place.tcl flow/scan.tcl flow/scan_enable.tcl $(SDC_FILES),$(call place_route,flow/place.tcl,$(FLOW_DIR)/place.log),$(FLOW_DIR)/placed.odb $(FLOW_DIR)/placed.def)
+	$(call stage,place,$(FLOW_DIR)/pdn.stamp $(LAYOUT_SCRIPTS) flow/place.tcl flow/spares.tcl scripts/spare_sites.py flow/scan.tcl flow/scan_enable.tcl $(SDC_FILES),$(call place_route,flow/place.tcl,$(FLOW_DIR)/place.log),$(FLOW_DIR)/placed.odb $(FLOW_DIR)/placed.def)
 
 report: place
 	$(call stage,report,$(FLOW_DIR)/place.stamp $(LAYOUT_SCRIPTS) flow/report.tcl,$(call place_route,flow/report.tcl,$(FLOW_DIR)/report.log),$(FLOW_DIR)/placed_timing.rpt)

@@ -15,6 +15,8 @@ set report [open $build_dir/layout_checks.rpt w]
 # Find unconstrained endpoints and other gaps in each mode's constraints
 # An asynchronous input and the first stage behind it are timed by set_max_delay alone, which check_setup
 # lists as missing an input delay and as unconstrained. Such a pin counts only where no timed path reaches it.
+# A spare flop is clocked only under the test enable, through its cluster's gate, so in the functional mode
+# its clock and scan input show as unclocked and unconstrained. Those pins are counted apart.
 foreach {mode file} $mode_constraints {
     set_mode $mode
     with_output_to_variable text {check_setup -verbose}
@@ -24,6 +26,7 @@ foreach {mode file} $mode_constraints {
     set unconstrained 0
     set other 0
     set bounded {}
+    set spare_held {}
     set kind ""
     foreach line [split $text \n] {
         if {[regexp {^Warning: There (?:are|is) \d+ (.*)\.$} $line -> kind]} {
@@ -31,6 +34,11 @@ foreach {mode file} $mode_constraints {
         }
         if {![regexp {^\s+(\S+)$} $line -> name]} continue
         set objects [get_pins -quiet $name]
+        if {[regexp {^(spare_\w+_sdfrbpq_1_\d+)/(CLK|D|SCD|SCE|RESET_B)$} $name -> spare]
+            && [get_property [get_cells $spare] ref_name] eq "sg13g2_sdfrbpq_1"} {
+            lappend spare_held $name
+            continue
+        }
         if {[llength $objects] == 0} {
             set objects [get_ports -quiet $name]
         }
@@ -55,6 +63,7 @@ foreach {mode file} $mode_constraints {
     puts $report "unconstrained $mode endpoints: $unconstrained"
     puts $report "check_setup $mode warnings: $other"
     puts $report "timed by a maximum delay alone, $mode: [join $bounded {, }]"
+    puts $report "spare flop pins held by their gate, $mode: [llength $spare_held]"
 }
 
 # Hold each memory inside the die, on the manufacturing grid, in R0 or MX, and clear of the others

@@ -9,6 +9,11 @@ source flow/scan_enable.tcl
 # Spread the cells under timing, with room for the wires
 global_placement -timing_driven -routability_driven -routability_target_rc_metric $routability_target -density $place_density
 
+# Place the spare cell clusters where the release plans a pool of them, before the chains and the clock tree
+if {[llength $spare_mix] > 0} {
+    source flow/spares.tcl
+}
+
 # Stitch the chains by location, once the flops have places
 stitch_scan_chains
 

@@ -69,6 +69,11 @@ proc chain_net {block name} {
     return $net
 }
 
+# A spare flop of the pool that the placement stage makes
+proc is_spare {inst} {
+    string match spare_* [$inst getName]
+}
+
 # A flop that the synchronizer wrappers name as their first stage, or that loads from another clock domain,
 # from a constant or from a reset port, is the first stage of a synchronizer. Buffers and inverters that
 # placement put in on the way are looked through.
@@ -76,6 +81,9 @@ proc first_stage {inst domains} {
     global asynchronous_inputs synchronizer_first_stages
     if {[string match $synchronizer_first_stages [string map {\\ ""} [$inst getName]]]} {
         return 1
+    }
+    if {[is_spare $inst]} {
+        return 0
     }
     set net [[$inst findITerm D] getNet]
     for {set level 0} {$level < 32} {incr level} {
@@ -280,6 +288,20 @@ proc stitch_scan_chains {} {
         if {$tail < [llength $order] - 1} {
             set order [concat [lrange $order 0 [expr {$tail - 1}]] [lrange $order [expr {$tail + 1}] end] [list [lindex $order $tail]]]
         }
+
+        # Put the spare flops last, from south to north towards the scan output
+        # A spare flop is clocked only in shift, so a flop behind it would have a scan input that no functional
+        # clock times. At the end, only the scan output follows them, and it is held low outside test.
+        set spares {}
+        set kept {}
+        foreach inst $order {
+            if {[is_spare $inst]} {
+                lappend spares [list $inst [lindex [center_of $inst] 1]]
+            } else {
+                lappend kept $inst
+            }
+        }
+        set order [concat $kept [lmap entry [lsort -integer -index 1 $spares] {lindex $entry 0}]]
         lappend chains $order
     }
     set chains [keep_synchronizer_pairs $chains $domains]

@@ -58,6 +58,9 @@ set scan_enable_wire_cap 0.000173
 set place_density 0.70
 set routability_target 0.85
 
+# Spare cells, none unless a release plans a pool of them
+set spare_mix {}
+
 # Timing modes and corners, and the constraints of the timing views
 # The fast memory views are characterized at -55 C, the cells at -40 C.
 set mode_constraints {
