@@ -8,7 +8,9 @@ reading of the plan added cases D1 to D5, a review of the revised floorplan
 F5, and a review of the baseline hold of release 1.1, against the hand-off
 sheet, the changed specification and the RTL patch, added cases H1 to H5. A
 review of the 140 MHz grade's plan, against the hand-off sheet, the grade's
-limits and the memories' Liberty views, added cases G1 to G5.
+limits and the memories' Liberty views, added cases G1 to G5. A review of
+release 2.0's pool of spare cells, against the requirements as the plan states
+them and the plan's release 2.0 section, added cases S1 to S8.
 Each row gives the failing case, its severity, the fix now in the
 specification or the plan, and the testbench run or flow run that covers it. Testbench runs are named by their plusargs, and
 flow figures come from the runs recorded under ``runs/``.
@@ -314,6 +316,78 @@ flow figures come from the runs recorded under ``runs/``.
        power, from 37.5% of capacity.
      - ``make grade-power``
 
+   * - S1
+     - A gate on the result's 6-bit template field (frequency and decay bins)
+       needs six 2-input ANDs. One cluster makes five (``and2_1``, two
+       ``nand2_1`` with an inverter each, ``a21o_1`` and ``mux2_1`` with one
+       input left on its tie), and the result queue has one cluster.
+     - medium
+     - The plan says which changes take two clusters. The result queue's
+       second is the nearest sequencer cluster, which stands 155 to 176 um
+       from the queue's output registers.
+     - ``make respin-spares`` (distances from the queue's registers)
+   * - S2
+     - The routed netlist holds 38 spare flops and 38 spare clock gates that
+       the RTL lacks. If the proofs left them out by name, a spare that a
+       later change uses as a register would stay left out, and a wrong
+       connection to it would pass.
+     - medium
+     - An unused spare is recognized by its structure, not its name: its
+       inputs are on tie nets and its output reaches only a scan input. A
+       spare that a change uses has loads and is compared with the RTL like
+       every register. The plan states the rule.
+     - ``make respin-equivalence``, sign-off's equiv and rtl checks on
+       release 2.0, ``make respin-spares``
+   * - S3
+     - A spare input that a metal change connects to a long net can break the
+       antenna rule (300 um of Metal3 on a ``nor3_1`` input gives a ratio of
+       244 against 200), and the frozen base layers allow no new diode.
+     - medium
+     - Every cluster holds two ``sg13g2_antennanp`` diodes on its low tie
+       net, which a metal change can move onto such a net.
+     - ``make respin-spares`` (kinds), sign-off antenna on release 2.0
+   * - S4
+     - Equivalence with scan held off, the frozen base layers and the GDS
+       comparison all pass a change that joins a spare flop's scan input to
+       its new data net, and none of them times the change. In release 1.1's
+       mapping the hold bit drives the classifier about 1,400 um away.
+     - medium
+     - A later change is also signed off in full (timing in both modes at
+       both corners, slew, capacitance, DRC, LVS and antennas) and shifted
+       through every chain in simulation. A net across units takes a spare
+       inverter pair as a repeater.
+     - The plan's proof of a later change (not yet exercised)
+   * - S5
+     - The room is checked over the whole die, but the pool lands in the
+       control bands and the spine, each sized at 62% alone. A cluster of
+       about 290 um2 is a block at full density in two rows.
+     - low
+     - The spare check reads the local density in 50 um about every cluster,
+       with and without its spares, and global routing must show no overflow.
+     - ``make respin-spares`` (mean 74.9% with spares against 61.4% without,
+       highest 96.6%), route stage overflow of release 2.0
+   * - S6
+     - The plan's mapping listed 13 register-file gates while release 1.1's
+       patch synthesizes to 12, and release 2.0 already holds release 1.1's
+       change, so the mapping checks the sizing only.
+     - low
+     - The plan names the source of its list, the 14 gates that release
+       1.1's ECO placed. A rehearsal, release 1.1's change made from the pool
+       of a layout of release 1.0's RTL, was not run and stays open.
+     - Open
+   * - S7
+     - The peak merge takes 7 clusters, but the plan listed no change for it.
+     - low
+     - The plan adds a change of the merge's tie rule (a compare bit).
+     - ``make respin-spares``
+   * - S8
+     - The cluster's area added to 281.23 um2, not 281.25, the pool left 39%
+       of the room, not about half, and the cost left out the tree buffers.
+     - low
+     - The figures are restated from the routed layout, tree and
+       ``scan_en`` buffers included.
+     - Release 2.0's run record
+
 The review of release 1.1 also worked these cases and found them as
 specified: a ``CONTROL`` write meeting a record before its baseline read,
 between the read and its decision, at its decision edge, between the decision
@@ -338,3 +412,19 @@ mode (1.79 ns at 25% of the period); the register port's 18 ns budgets on
 ``clk_reg``; the register port crossing, whose held fields are used at least
 two core periods after the request; the idle ratio, which does not rise with
 the frequency; and the product-rate ratio, estimated at about 44%.
+
+The review of release 2.0 also worked these cases and found no fault: every
+logic identity of the mapping of release 1.1's change (an AND4 as a NAND4 and
+an inverter, a NAND2 with an inverted input as an inverter into a NAND2, a
+NAND3 as an AND2 into a NAND2, a NOR4 as an OR2 into a NOR3); the spares that
+the mapping takes from each cluster against the cluster's mix; the wire of a
+spare within reach (about 0.14 ns at 200 um and 0.21 ns at 400 um on a
+``nand2_1`` at the slow corner); the classifier, sequencer, ingest and lane
+enable changes, each within one cluster; an unused spare flop in shift (it
+shifts) and in capture (its gate stays closed and it holds); hold in shift at
+the fast corner behind the spare gate and its buffer (about +0.05 ns before
+repair); chain balance with the spare flops (1,402 and 1,403); the antenna
+rule on the tie nets as laid; the tie fanout (38 low inputs on five tie cells
+within the fanout limit of eight); the idle power of 38 spare gates (about
+0.14 mW, idle at most about 9.4% of full load); and the area and utilization
+arithmetic.

@@ -577,6 +577,301 @@ timing would be a patch of its own in ``grades/140mhz/``, keeping every
 register and its cycle so that equivalence to release 1.1's RTL holds and the
 testbench runs on it unchanged. None is needed.
 
+Release 2.0, a respin with spare cells
+--------------------------------------
+
+Release 2.0 is release 1.1's function laid out afresh at 128 MHz with a pool
+of spare cells, so that the next functional change to the block can be made in
+the metal layers alone. The RTL is the released RTL with release 1.1's patch
+applied, the constraints are release 1.0's, and the outline, pins, pin order
+and supplies are release 1.0's, so the abstract is unchanged and the macro
+drops into the place of the 128 MHz macro. Make copies the project to
+``build/respin/src``, applies release 1.1's patch and runs the flow there with
+``flow/settings_respin.tcl`` read over the shared settings.
+
+Late changes and the cluster
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pool is sized from the changes that this block is most likely to need
+after its masks are made. Each is small, and each lands in a control unit or
+in the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Change
+     - Where
+     - Cells
+   * - A control bit with its own flop and clock gate (release 1.1's change)
+     - ``register_file``
+     - a scan flop, a clock gate and 12 gates: address decode, read
+       multiplexer and the gate enable
+   * - A term of the decision table
+     - ``classifier``
+     - a compare bit (XOR), an AND-OR term and an inverter
+   * - A compare or counter bit
+     - ``sequencer``
+     - a flop, an XOR for the sum, an AND for the carry, a multiplexer for
+       the load
+   * - A gate on a result field
+     - ``result_queue``
+     - an AND or a multiplexer for each bit, six for the template bins
+   * - A change of the merge's tie rule
+     - ``peak_merge``
+     - a compare bit (XOR) and an AND-OR term
+   * - A discard rule
+     - ``ingest``
+     - an AND-OR term, a NOR and an inverter
+   * - A lane enable copy for a tile
+     - spine band
+     - a flop and its clock gate
+
+A cluster holds one of every kind that these changes need, two of the
+inverters, NANDs and NORs that every change uses, and two antenna diodes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Cell
+     - Count
+     - Area (um2)
+     - Tied inputs
+   * - ``sg13g2_sdfrbpq_1`` scan flop with reset
+     - 1
+     - 63.50
+     - D low, RESET_B high
+   * - ``sg13g2_slgcp_1`` clock gate
+     - 1
+     - 30.84
+     - GATE low
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 18.14
+     - 3
+   * - ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - 39.92
+     - 10
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_nand3_1``,
+       ``sg13g2_nor3_1``
+     - 1 each
+     - 36.29
+     - 10
+   * - ``sg13g2_nand4_1``, ``sg13g2_a22oi_1``
+     - 1 each
+     - 21.77
+     - 8
+   * - ``sg13g2_a21o_1`` (AND-OR), ``sg13g2_xor2_1``
+     - 1 each
+     - 27.22
+     - 5
+   * - ``sg13g2_antennanp`` diode
+     - 2
+     - 10.89
+     - 2
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 5, 1
+     - 43.55
+     -
+   * - Cluster
+     - 25 cells
+     - 292.12
+     - 40 low, 1 high
+
+A cluster holds any one change of the table but two. Release 1.1's change
+takes two clusters (see below), and a gate on the 6-bit template field takes
+six ANDs where a cluster makes five (``and2_1``, ``a21o_1`` and ``mux2_1`` with
+one input left tied, and the two NAND2s with an inverter each), so it takes the
+result queue's cluster and the nearest sequencer cluster, 155 to 176 um from the
+queue's output registers. The 40 low inputs share five ``sg13g2_tielo`` cells
+of the cluster's own and the flop's reset one ``sg13g2_tiehi``, each with a
+fanout of eight, which is the cells' fanout limit. The diodes stand on the low
+tie net, so that a metal change that gives a spare a long new wire can move a
+diode onto it, since the frozen base layers allow no new cell.
+
+Where the clusters stand
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placement stage makes the pool right after global placement, before the
+scan chains are stitched and before the clock tree, so that the spare flops
+join both. The stage lists the placed cells of the six units that the table
+names (the five units of the table, the peak merge and the register file)
+and chooses the cluster sites by a greedy cover: each new cluster goes to
+the cell site that brings the most cells not yet served within 200 um (x plus
+y) of a cluster, until every cell is served, and it belongs to the unit with
+most of the cells that it newly serves. The register file gets at least two,
+for release 1.1's change. Each band of rows along the spine, found from the
+memories that line it, gets one more cluster at the spine's middle:
+``spine_0`` in the classifier band, ``spine_1`` and ``spine_2`` in the two lane
+bands and ``spine_3`` in the north band. Each cluster is laid in two rows about
+its site, and the detailed placement after repair legalizes it.
+
+The reach sets the count. On release 1.0's placement the six units need 43
+clusters at 150 um, 33 at 200 um and 26 at 250 um. 200 um keeps about half of
+the room below 62% free for the fresh layout's own tree, hold and repair
+cells. Release 2.0's global placement gives 34 clusters, and with the spine
+38:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Region
+     - Clusters
+     - Serves
+   * - ``classifier``
+     - 9
+     - the classifier band, the baseline read and update
+   * - ``sequencer``
+     - 10
+     - the north band and the copies down the spine
+   * - ``peak_merge``
+     - 7
+     - the merge rows beside the spine and in the classifier band
+   * - ``ingest``
+     - 4
+     - the north band and the west edge
+   * - ``register_file``
+     - 3
+     - the control registers and the template and baseline access
+   * - ``result_queue``
+     - 1
+     - the east end of the classifier band
+   * - ``spine_0`` to ``spine_3``
+     - 4
+     - the tiles' copies in each band
+
+The settings hold these counts, and the stage stops if its placement gives
+others, so a layout change that moves the units shows up as a plan change.
+Repair after the pool is placed moves some cells farther from every cluster
+(48 of 6,598 cells in release 2.0's layout, the farthest 383 um), so the
+routed layout is held to 400 um. The clusters raise the local density: in the
+50 um about each cluster it is 74.9% on average with the spares and 61.4%
+without them, and 96.6% at the highest, beside the register file. Global
+routing has no overflow.
+
+Cost and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The rows left after macros, halos and the keep-out hold 2,118,927 um2, and 62%
+of that is 1,313,735 um2. Release 1.1's placed cells take 1,295,329 um2, which
+leaves 18,406 um2. The pool takes 38 x 292.12 = 11,101 um2. The layout adds
+more around it: one ``sg13g2_buf_4`` below each spare gate, because a gated
+clock of one flop gets a buffer of its own (551 um2), the tree and ``scan_en``
+leaves for 38 more clock pins and 76 more test enables, and the scan wires to
+the spare flops at the ends of the chains. Release 2.0 places 1,310,703 um2
+(61.9%), of which 1,299,603 um2 (61.3%) are not spares, 4,274 um2 more than
+release 1.1. That is inside the room, so nothing else has to make room. The
+early memory clock of release 1.2, which removed 1,123 hold buffers, is not
+used, because it would change the clock plan of the 128 MHz macro for no need.
+
+Tie and test scheme
+~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare gate is on a tie net of its own cluster, so that a
+metal change cuts the pin from that net and connects it elsewhere without
+touching another cluster. Outputs are left open. The logic spares, the tie
+cells and the tie nets are marked dont_touch, so repair neither sizes nor
+removes them, nor hands their loads to a neighbouring tie cell. The spare flop
+and clock gate stay free, because the tree builder refuses a dont_touch flop
+and must connect the gate's clock pin.
+
+The hand-off sheet scans every flop, so every spare flop is a scan flop in one
+of the eight chains, stitched by location with the rest. It is clocked through
+its cluster's spare gate, whose functional enable is tied low and whose test
+enable is ``scan_en``, so the flop is clocked only while ``scan_en`` is high.
+In capture the flop holds. The spare flops of each chain stand last in it,
+from south to north, so that no functional flop's scan input follows one. A
+flop behind a spare flop would have a scan input that no clock launches in the
+functional mode. Only the scan output follows them, and it is held low while
+``scan_mode`` is low. The chains stay balanced within one flop. The gate's
+clock pin toggles every cycle in idle, and its output and flop do not.
+
+Release 1.1's change through the pool
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's patch synthesizes to 14 cells, the hold flop, its clock gate and
+12 gates. The ECO of release 1.1 built it from 14 gates (13 in the register
+file and one in the classifier), because it took the changed cones as the
+patched synthesis mapped them, and this mapping works those 14. As a
+metal-only change on release 2.0, A is the register file's cluster nearest the
+hold flop (``register_file`` 1, 145 um from it in release 2.0's layout), B the
+nearest cluster of all (``spine_1`` 0, 127 um), and C the nearest to
+``decide_healthy`` in the classifier (``result_queue`` 0, 102 um). The spares
+serve them as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Cell of release 1.1
+     - Spare
+     - Reconnection
+   * - hold flop (``sdfrbpq_1``)
+     - A flop
+     - D, reset to ``rst_n``
+   * - hold gate (``slgcp_1``)
+     - A clock gate
+     - GATE from the new enable
+   * - ``a21o_1``
+     - A ``a21o_1``
+     -
+   * - ``a22oi_1`` (2)
+     - A and B ``a22oi_1``
+     -
+   * - ``and4_1``
+     - A ``nand4_1`` and ``inv_1`` 0
+     - NAND4 then inverter
+   * - ``nand2_1``
+     - A ``nand2_1`` 0
+     -
+   * - ``nand2b_1``
+     - A ``inv_1`` 1 and ``nand2_1`` 1
+     - inverter on the inverted input
+   * - ``nand3_1`` (3)
+     - A ``nand3_1``, B ``nand3_1``, A ``and2_1`` with B ``nand2_1`` 0
+     - AND2 into NAND2 for the third
+   * - ``nand4_1``
+     - B ``nand4_1``
+     -
+   * - ``nor2_1`` (2)
+     - A ``nor2_1`` 0 and 1
+     -
+   * - ``nor4_1``
+     - A ``or2_1`` and ``nor3_1``
+     - OR2 into one NOR3 input
+   * - ``nor3_1`` in the classifier
+     - C ``nor3_1``
+     -
+
+That takes 13 of A's 15 logic spares, 4 of B's and one of C's. The hold bit's
+net from A to C crosses the north half of the die, about 1,400 um, and takes
+C's two inverters as a repeater pair. Release 2.0 already holds release 1.1's
+change, so this mapping sizes the pool and was not carried out.
+
+Proving a later metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A later change on release 2.0 is made on its routed database by reconnecting
+spares, and is proved as follows.
+
+* The changed netlist is proved equal to the changed RTL by the flow's
+  equivalence proof, with scan held off. An unused spare is recognized by its
+  structure, not by its name: its inputs are on tie nets and its output
+  reaches only a scan input. A spare that the change uses has loads, so the
+  proofs compare it with the RTL like every other register.
+* Sign-off's ``[frozen]`` table starts from release 2.0's routed DEF and keeps
+  the base layers, the placement, the pins, the pin order and the outline, so
+  that no cell moves, changes or appears.
+* The base layers of the two GDS files, every layer below Metal1 and the
+  contacts, are compared by an XOR that must be empty.
+* The change is signed off in full like any release, timing in both modes at
+  both corners, slew, capacitance, DRC, LVS and antennas among it, and the
+  scan shift simulation shifts every chain of the changed netlist. The first
+  three do not see a broken chain or a slow path.
+
 Measured figures
 ----------------
 
