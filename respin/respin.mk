@@ -45,9 +45,13 @@ respin-equivalence: respin-source
 
 # Hold the routed pool of spare cells to the plan
 RESPIN_SPARE_DEF ?= $(RESPIN_FLOW)/final.def
+RESPIN_NEAR := 'u_register_file/baseline_hold*' 'u_register_file/hold_gate/gate' 'u_classifier/decide_healthy*'
+RESPIN_NEAR += 'u_result_queue/offered?0?*'
+
 respin-spares: respin-source
 	@$(RESPIN_MAKE) final-def
-	python3 scripts/check_spares.py $(RESPIN_SPARE_DEF) --settings $(RESPIN_SETTINGS) --report $(RESPIN_DIR)/spares.rpt
+	python3 scripts/check_spares.py $(RESPIN_SPARE_DEF) --settings $(RESPIN_SETTINGS) --report $(RESPIN_DIR)/spares.rpt \
+	    --near $(RESPIN_NEAR)
 
 # Views of the respin, whose abstract must equal release 1.0's
 respin-views: respin-layout
@@ -71,7 +75,8 @@ respin-picture: respin-layout
 respin-checks: respin-layout
 	@$(RESPIN_MAKE) model-test four-state four-state-layout scan-shift gating-final equivalence
 	python3 scripts/check_floorplan.py $(RESPIN_FLOW)/placed.def --routed $(RESPIN_FLOW)/routed.def
-	python3 scripts/check_spares.py $(RESPIN_FLOW)/final.def --settings $(RESPIN_SETTINGS) --report $(RESPIN_DIR)/spares.rpt
+	python3 scripts/check_spares.py $(RESPIN_FLOW)/final.def --settings $(RESPIN_SETTINGS) --report $(RESPIN_DIR)/spares.rpt \
+	    --near $(RESPIN_NEAR)
 
 # Continuous integration of the respin: the flow through routing, its early sign-off, floorplan, spare pool and proof
 # The steps run one after another, since each calls make in the same copy.

@@ -366,6 +366,21 @@ def main():
     if served == 0 or farthest[0] > reach_routed:
         failures.append(f"{farthest[1]} stands {farthest[0]:.1f} um from the nearest cluster, over {reach_routed:.0f} um")
 
+    # No cell outside the pool is left without a load
+    unloaded = []
+    for name, (master, x, y) in components.items():
+        if name in {n for names in clusters.values() for n in names} or master.startswith(
+                ("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna", "sg13g2_tie", "RM_")):
+            continue
+        outputs = [pin for pin, pin_direction in directions.get(master, {}).items() if pin_direction == "OUTPUT"]
+        if outputs and not any(net_of.get((name, pin)) and (loads(net_of[(name, pin)]) or
+                                                             any(inst == "PIN" for inst, p in nets[net_of[(name, pin)]]))
+                               for pin in outputs):
+            unloaded.append(name)
+    lines.append(f"cells outside the pool without a load: {len(unloaded)}")
+    for name in unloaded[:10]:
+        failures.append(f"{name} ({components[name][0]}) is outside the pool and drives nothing")
+
     # Distances from named cells to the nearest cluster of each region
     for pattern in args.near:
         for name in sorted(fnmatch.filter(components, pattern)):
