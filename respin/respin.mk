@@ -9,7 +9,7 @@ RESPIN_PATCHES := eco/baseline_hold/baseline_hold.patch
 RESPIN_MAKE := $(MAKE) --no-print-directory -C $(RESPIN_SOURCE) GRADE_SETTINGS=$(RESPIN_SETTINGS)
 RESPIN_FLOW := $(RESPIN_SOURCE)/build/flow
 
-.PHONY: respin-source respin-layout respin-flow-ci respin-early respin-floorplan respin-equivalence respin-spares \
+.PHONY: respin-source respin-layout respin-flow-ci respin-early respin-floorplan respin-equivalence respin-timing respin-spares \
     respin-views respin-update-views respin-power respin-picture respin-checks respin-ci respin-signoff
 
 # Copy the project and apply release 1.1's patch
@@ -42,6 +42,10 @@ respin-floorplan: respin-source
 
 respin-equivalence: respin-source
 	@$(RESPIN_MAKE) equivalence
+
+# Timing of the final layout at both corners, with the clock tables
+respin-timing: respin-source
+	@$(RESPIN_MAKE) timing
 
 # Hold the routed pool of spare cells to the plan
 RESPIN_SPARE_DEF ?= $(RESPIN_FLOW)/final.def
