@@ -46,14 +46,15 @@ early: placed-def
 # Full sign-off of the four configurations from a clean checkout, with the own checks
 # SIGNOFF_FLAGS=--release applies the release bars, and --record renews runs/signoff.csv.
 # Every layout is built first, and two sign-off runs then go side by side, each with its own cores. Three side by
-# side took more than the machine's 47 GB of memory, and one of them was stopped.
+# side took more than the machine's 47 GB of memory, and one of them was stopped. A configuration that fails
+# leaves the others running, and make fails at the end.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 2
 signoff: final-def gds views
 	$(MAKE) eco-views
 	$(MAKE) grade-views
 	$(MAKE) respin-views
-	$(MAKE) -j $(SIGNOFF_JOBS) --output-sync=line signoff-2.0 signoff-1.2 signoff-1.1 signoff-1.0
+	$(MAKE) -k -j $(SIGNOFF_JOBS) --output-sync=line signoff-2.0 signoff-1.2 signoff-1.1 signoff-1.0
 
 # The power runs and the flow check come first, because faults of sign-off judge those checks on their reports.
 .PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.0

@@ -92,7 +92,8 @@ respin-ci: respin-source
 	@$(RESPIN_MAKE) equivalence
 
 # Sign-off of the respin
+# The own checks run whatever the verdict, and the target then fails with the command.
 respin-signoff: respin-views
 	@$(MAKE) --no-print-directory respin-power
-	signoff run $(RESPIN_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/nozzle_sensor_respin
-	@$(MAKE) --no-print-directory respin-checks
+	@signoff run $(RESPIN_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/nozzle_sensor_respin; \
+	    verdict=$$?; $(MAKE) --no-print-directory respin-checks || exit 1; exit $$verdict
