@@ -499,6 +499,152 @@ bound.
 Sign-off's own drop analysis of the grade, at the same 716 feed points a
 rail, reads 0.21% of VDD and 0.28% of VSS.
 
+Release 2.0, respin with spare cells
+------------------------------------
+
+Release 2.0 is release 1.1's function laid out afresh for new masks, with a
+pool of spare cells so that a later functional change can be made in the
+metal layers alone. It takes the place of the 128 MHz macro without change on
+your side:
+
+- The outline, the pins, their order and the supplies are release 1.0's. The
+  LEF (``views/2.0/nozzle_sensor.lef``) equals release 1.0's in every
+  statement but the pins' antenna figures, which follow the routing inside the
+  block. Use release 2.0's own LEF for the chip's antenna check.
+- The port budgets and both modes are release 1.0's. Use the timing views in
+  ``views/2.0/`` (both modes at both corners) with the GDS, netlist, SPEF and
+  SDC that ``make respin-views`` writes to ``build/respin/src/build/views/``.
+- The grid and its feed points are release 1.0's.
+- Scan has eight chains of 1,402 or 1,403 flops, 38 of them spare flops at the
+  ends of the chains. Your test patterns must be regenerated from release 2.0's
+  netlist, since the chains differ from release 1.1's.
+
+Insertion delay of release 2.0's registers, from its final layout's timing
+report (``make respin-timing``, functional mode, extracted parasitics,
+memories left out):
+
+============  ======  ======  ========  =========  ========  =========
+Clock         Corner  Sinks   Min (ns)  Mean (ns)  Max (ns)  Skew (ns)
+============  ======  ======  ========  =========  ========  =========
+``clk_core``  slow    11,090  1.633     1.741      1.945     0.312
+``clk_core``  fast    11,090  0.693     0.735      0.807     0.114
+``clk_reg``   slow    90      1.039     1.066      1.112     0.073
+``clk_reg``   fast    90      0.435     0.454      0.487     0.052
+============  ======  ======  ========  =========  ========  =========
+
+The 38 spare flops are not among the ``clk_core`` sinks in the functional mode,
+because their gates stay closed there.
+
+Power of release 2.0 comes from ``make respin-power`` with the activity of the
+patched testbench's runs, as for release 1.1. Idle is 1.1 points above release
+1.1's, because the clock network draws 0.75 mW more at idle: the fresh tree has
+2,862 buffers against release 1.1's 2,648, and 38 spare gates and their
+buffers more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 18 16 14 14
+
+   * - Run
+     - Corner
+     - Window (us)
+     - Standard cells (mW)
+     - Memories (mW)
+     - Ratio to full load
+     - Limit
+   * - Full load
+     - typical
+     - 488.0
+     - 63.552
+     - 54.998
+     -
+     -
+   * - Product rate
+     - typical
+     - 42.7
+     - 27.989
+     - 8.106
+     - 44.0%
+     - 55%
+   * - Idle
+     - typical
+     - 31.3
+     - 6.365
+     - 0.003
+     - 10.0%
+     - 15%
+   * - Full load
+     - slow
+     - 488.0
+     - 52.799
+     - 46.682
+     -
+     -
+   * - Product rate
+     - slow
+     - 42.7
+     - 23.203
+     - 6.929
+     - 43.9%
+     - 55%
+   * - Idle
+     - slow
+     - 31.3
+     - 5.189
+     - 0.018
+     - 9.8%
+     - 15%
+
+Spare cells
+~~~~~~~~~~~
+
+The pool has 38 clusters. Each holds a scan flop with reset
+(``sg13g2_sdfrbpq_1``), a clock gate (``sg13g2_slgcp_1``), ``sg13g2_mux2_1``,
+two each of ``sg13g2_inv_1``, ``sg13g2_nand2_1`` and ``sg13g2_nor2_1``, one
+each of ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_nand3_1``,
+``sg13g2_nor3_1``, ``sg13g2_nand4_1``, ``sg13g2_a21o_1``, ``sg13g2_a22oi_1``
+and ``sg13g2_xor2_1``, two ``sg13g2_antennanp`` diodes, five ``sg13g2_tielo``
+and one ``sg13g2_tiehi``. A cell is named ``spare_REGION_N_KIND_K``, for
+example ``spare_register_file_1_nand2_1_0``, the first NAND2 of the register
+file's cluster 1. Clusters are numbered from north to south in each region.
+
+============================  ========  ==============================================
+Region                        Clusters  Where
+============================  ========  ==============================================
+``classifier``                9         classifier band, baseline read and update
+``sequencer``                 10        north band and the copies down the spine
+``peak_merge``                7         merge rows beside the spine, classifier band
+``ingest``                    4         north band and the west edge
+``register_file``             3         control registers, template and baseline access
+``result_queue``              1         east end of the classifier band
+``spine_0`` to ``spine_3``    1 each    the spine in the classifier band, the two lane
+                                        bands and the north band
+============================  ========  ==============================================
+
+Every cell of the six control units stood within 200 um (x plus y) of a
+cluster when the pool was placed, and within 383 um in the routed layout.
+``make respin-spares`` lists each cluster's place and the clusters nearest
+any cell you name.
+
+A metal-only change takes spares as follows:
+
+- Cut the spare's input from its cluster's tie net and connect it to the new
+  logic. Every input of a spare gate sits on a ``spare_REGION_N_low*`` net, and
+  the flop's reset on ``spare_REGION_N_high0``.
+- Connect the spare's output to its loads. Outputs of unused spares are open,
+  and an unused flop's output reaches only the scan input that follows it.
+- To use a spare flop as a register, connect its data input and reset, and
+  connect its gate's functional enable (``GATE``) to the register's load
+  enable, or to a tie-high net for a free-running register. The flop stays in
+  its chain, clocked through its gate under ``scan_en``.
+- Where the new wire of a spare input breaks an antenna rule, move one of the
+  cluster's diodes from the tie net onto it.
+- Prove the change as the implementation plan states: equivalence of the
+  changed netlist to the changed RTL, sign-off with a ``[frozen]`` table that
+  keeps the base layers and placement of release 2.0's routed DEF, an empty
+  XOR of the base layers of the two GDS files, full sign-off and a scan shift
+  simulation.
+
 Known limitations
 -----------------
 
@@ -523,7 +669,14 @@ Known limitations
 - The block LEF obstructs Metal1 to TopMetal1 over the whole outline, the
   keep-out included, although the layout holds nothing there. Cut the
   obstruction over the keep-out before you place the monitor in it.
-- The layout of release 1.0 holds no spare cells, so release 1.1 could not be
-  made as a metal-only change. Its ECO adds cells and changes the base layers
-  where they stand. Five gates of release 1.0 whose outputs the new logic took
-  over stay in place without loads, because the placement is frozen.
+- The layouts of releases 1.0, 1.1 and 1.2 hold no spare cells, so release
+  1.1 could not be made as a metal-only change. Its ECO adds cells and changes
+  the base layers where they stand. Five gates of release 1.0 whose outputs
+  the new logic took over stay in place without loads, because the placement
+  is frozen. Release 2.0 holds spare cells and none of those five gates.
+- Sign-off's timer takes a clock gate whose functional enable is tied low as
+  closed even while its test enable is high. Release 2.0's scan outputs, which
+  follow the spare flops in shift, are therefore timed by the layout flow's
+  timer but not by sign-off's, and release 2.0 is not signed off until they
+  are. Its shift-mode timing model carries the scan outputs' arcs as the
+  layout tool times them.

@@ -201,3 +201,39 @@ has a record beside this table.
      - 0 router, 0 deck (main rules)
      - as the release run
      - as the release run
+   * - `release 2.0, first layout <release-2.0.rst>`__
+     - placement: the spare stage stopped, 4 of 10 regions off the plan's counts
+     - not timed
+     - 
+     - not timed
+     - not routed
+     - not routed
+     - 
+     - 
+   * - `release 2.0, spare flops inside the chains <release-2.0.rst>`__
+     - GDS; flow check failed, 76 unconstrained functional endpoints behind and at the spare flops
+     - +0.369
+     - 0
+     - +0.049
+     - 0
+     - 0 router
+     - 1,305,920
+     - 61.6%
+   * - `release 2.0, spare flops last in the chains, diodes <release-2.0.rst>`__
+     - GDS, flow check passed; sign-off constrained open on 8 scan outputs in shift (tool row)
+     - +0.336
+     - 0
+     - +0.087
+     - 0
+     - 0 router
+     - 1,310,703
+     - 61.9%
+   * - `release 2.0, recorded sign-off run, clean checkout <release-2.0.rst>`__ (cf769fd)
+     - GDS, full sign-off with --record: SIGNOFF OPEN, 30 checks passed, constrained open; own checks passed
+     - +0.403 (sign-off)
+     - 0
+     - +0.090 (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - 1,310,703
+     - 61.9%
