@@ -197,7 +197,11 @@ while ``scan_en`` is high and shifted patterns never write them.
 Views
 -----
 
-``make views`` writes the hand-off views from the final layout.
+``make finish views`` builds release 1.0's layout from a clean checkout and
+writes the hand-off views from the final layout to ``build/views/``, and
+``make update-views`` copies the LEF and the Liberty files over the committed
+ones in ``views/``. The other releases have the same targets under their own
+prefixes (``eco-``, ``grade-`` and ``respin-``).
 
 ==================  ======================================================
 View                Files
