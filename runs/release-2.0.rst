@@ -24,8 +24,9 @@ placement gave others::
 
 The plan's counts were set to the respin's (34 clusters of the six units and
 one in each of the four spine bands). A second attempt stopped on the
-stage's own order of work (ODB-0373, a tie net marked dont_touch before its
-last pin was connected), which the stage now does last.
+stage's own order of work: it marked a tie net dont_touch before its last pin
+was connected, and the database refused the connection. The stage now marks
+the nets last.
 
 The second layout routed with no overflow and no DRC marker, and the spare
 check passed on it but for the reach::
