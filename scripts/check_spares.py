@@ -260,6 +260,8 @@ def main():
         spread = max(abs(p[0] - centers[key][0]) + abs(p[1] - centers[key][1]) for p in points)
         if spread > 50.0:
             failures.append(f"cluster {key[0]} {key[1]} spreads {spread:.1f} um from its center")
+    for key, (cx, cy) in sorted(centers.items()):
+        lines.append(f"cluster {key[0]} {key[1]} at ({cx:.1f}, {cy:.1f}) um")
     lines.append("kinds: " + ", ".join(f"{master} {count}" for master, count in sorted(kinds.items())))
     area = sum(sizes[components[name][0]][0] * sizes[components[name][0]][1] for names in clusters.values() for name in names)
     lines.append(f"pool: {len(clusters)} clusters, {sum(len(names) for names in clusters.values())} cells, {area:.1f} um2")
