@@ -646,8 +646,8 @@ A metal-only change takes spares as follows:
 - Prove the change as the implementation plan states: equivalence of the
   changed netlist to the changed RTL, sign-off with a ``[frozen]`` table that
   keeps the base layers and placement of release 2.0's routed DEF, an empty
-  XOR of the base layers of the two GDS files, full sign-off and a scan shift
-  simulation.
+  XOR of the base layers of the two GDS files (``make respin-base-layers
+  CHANGED_GDS=FILE``), full sign-off and a scan shift simulation.
 
 Known limitations
 -----------------

@@ -865,8 +865,9 @@ spares, and is proved as follows.
 * Sign-off's ``[frozen]`` table starts from release 2.0's routed DEF and keeps
   the base layers, the placement, the pins, the pin order and the outline, so
   that no cell moves, changes or appears.
-* The base layers of the two GDS files, every layer below Metal1 and the
-  contacts, are compared by an XOR that must be empty.
+* The base layers of the two GDS files, every layer but the metals and vias,
+  are compared by an XOR that must be empty (``make respin-base-layers
+  CHANGED_GDS=FILE``).
 * The change is signed off in full like any release, timing in both modes at
   both corners, slew, capacitance, DRC, LVS and antennas among it, and the
   scan shift simulation shifts every chain of the changed netlist. The first

@@ -9,7 +9,8 @@ RESPIN_PATCHES := eco/baseline_hold/baseline_hold.patch
 RESPIN_MAKE := $(MAKE) --no-print-directory -C $(RESPIN_SOURCE) GRADE_SETTINGS=$(RESPIN_SETTINGS)
 RESPIN_FLOW := $(RESPIN_SOURCE)/build/flow
 
-.PHONY: respin-source respin-layout respin-flow-ci respin-early respin-floorplan respin-equivalence respin-timing respin-spares \
+.PHONY: respin-source respin-layout respin-flow-ci respin-early respin-floorplan respin-equivalence respin-timing \
+    respin-spares respin-base-layers \
     respin-views respin-update-views respin-power respin-picture respin-checks respin-ci respin-signoff
 
 # Copy the project and apply release 1.1's patch
@@ -56,6 +57,12 @@ respin-spares: respin-source
 	@$(RESPIN_MAKE) final-def
 	python3 scripts/check_spares.py $(RESPIN_SPARE_DEF) --settings $(RESPIN_SETTINGS) --report $(RESPIN_DIR)/spares.rpt \
 	    --near $(RESPIN_NEAR)
+
+# Base layers of a later metal-only change against release 2.0: make respin-base-layers CHANGED_GDS=FILE
+CHANGED_GDS ?=
+respin-base-layers: respin-layout
+	@test -n "$(CHANGED_GDS)" || { echo "respin-base-layers: name the changed layout's GDS in CHANGED_GDS"; exit 1; }
+	python3 scripts/compare_base_layers.py $(RESPIN_FLOW)/final.gds $(CHANGED_GDS)
 
 # Views of the respin, whose abstract must equal release 1.0's
 respin-views: respin-layout

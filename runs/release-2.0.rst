@@ -267,7 +267,16 @@ mix: 38 each of ``sdfrbpq_1``, ``slgcp_1``, ``mux2_1``, ``and2_1``, ``or2_1``,
     highest 96.6% (84.9% without) at register_file 0
     spares: PASS
 
+The comparison of base layers that the plan asks of a later metal-only change
+(``make respin-base-layers``, ``scripts/compare_base_layers.py``) XORs every
+layer of two GDS files but the metals and vias. It passed on release 2.0's GDS
+against itself (10 base layers equal, 49 s), and it failed on release 1.1's
+GDS against release 1.0's, whose ECO added cells and moved fill::
+
+    base layers: FAIL 1/0: 155 differing shapes, 128.04 um2, within (964.12, 548.25) to (1161.44, 1322.85) um
+    base layers: FAIL, 5 of 10 base layers differ
+
 Not run: no change has been made from the pool yet, so the metal-only proof
-of the plan (frozen base layers, GDS base-layer comparison) has not been
-exercised, and the rehearsal that the design review proposes (release 1.1's
-change made from the pool of a layout of release 1.0's RTL) was not run.
+of the plan has not been exercised as a whole, and the rehearsal that the
+design review proposes (release 1.1's change made from the pool of a layout
+of release 1.0's RTL) was not run.
