@@ -237,3 +237,12 @@ has a record beside this table.
      - 0 router, 0 deck
      - 1,310,703
      - 61.9%
+   * - `release run of the four releases, clean checkout <release-2.0.rst>`__ (e55c03c)
+     - four layouts to GDS, release sign-off of all four: PASS on 1.0, 1.1 and 1.2 (32, 33, 32 checks); 2.0 FAIL on the open tool row alone (31 passed); every own check passed
+     - +0.403 (2.0), +0.202 (grade), +0.449 (1.0, 1.1) (sign-off)
+     - 0
+     - +0.090 (2.0), +0.041 (grade), +0.095 and +0.096 (sign-off)
+     - 0 (1.0, the grade and 2.0)
+     - 0 router, 0 deck
+     - 1,310,703; 1,273,747; 1,295,064 and 1,295,329
+     - 61.9%; 60.1%; 61.1%

@@ -134,6 +134,29 @@ routed DEF with one classifier inverter's output taken off its net::
 
     spares: FAIL u_classifier/_2466_ (sg13g2_inv_1) is outside the pool and drives nothing
 
+Release run of the four releases
+--------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of commit
+e55c03c, with an empty build folder, rebuilt the four layouts to GDS with
+their views and power runs, then ran the command with the release bars on the
+four configurations, two side by side, each followed by its own checks
+(165 minutes)::
+
+    SIGNOFF FAIL nozzle_sensor_respin (not signed off): 31 passed; failed: constrained;
+    not applicable: frozen, levels
+    SIGNOFF PASS nozzle_sensor_140mhz: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS nozzle_sensor_baseline_hold: 33 passed; not applicable: levels
+    SIGNOFF PASS nozzle_sensor: 32 passed; not applicable: frozen, levels
+
+Release 2.0's record check found its 23 figures equal to the recorded run's,
+and both of its faults were caught. Its only failure is the constrained item
+of the tool row, which the release bars do not allow to stay open. Every own
+check of every release passed: release 2.0's spare check, scan shift of its
+11,218 flops, four-state runs, gating, floorplan and equivalence, the power
+ratios of all four, and release 1.2's macro clock check. Make exited 2, on
+release 2.0's verdict alone.
+
 Release 1.1 against release 2.0
 --------------------------------
 
