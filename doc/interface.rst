@@ -335,6 +335,39 @@ records that see it too, until the next write. The next record of a held
 record's nozzle sees the word unchanged, unless a register write to that word
 lands in between.
 
+Healthy-result filter
+~~~~~~~~~~~~~~~~~~~~~
+
+Added in release 2.1. While ``FAULTS_ONLY`` (bit 1 of ``CONTROL``) is 1, a
+result whose class is healthy is not offered on the result port. Bubble, clog
+and dry results leave as before, in record order. Every record is still
+classified, and its baseline is updated by the usual rule, or held while
+``BASELINE_HOLD`` is 1. Use the bit to cut the result traffic down to the
+nozzles that need attention.
+
+A result samples the bit at its entry edge, edge E + 15, where E is the edge
+that reads the record's tap 255. At that edge the result enters the queue,
+and with ``res_ready`` high and the queue empty it is the edge at which
+``res_valid`` rises. The entry edge does not depend on ``res_ready``, because
+the record reserved its room in the queue before it started. A healthy result
+is dropped when the bit is 1 at its entry edge, that is, when the write that
+set it took effect at an earlier edge. A dropped result gives back its room at
+the entry edge, so the sequencer never waits for it. With the bit set and no
+result held, a run of healthy records never fills the queue, so the result
+port holds off neither the sequencer nor the digitizer port, whatever
+``res_ready`` does.
+
+The core performs a write to ``CONTROL`` at one ``clk_core`` edge W, as for
+the baseline hold. A result whose entry edge comes after W sees the new value,
+and one that enters at W or earlier sees the old value. Seen from the ports, a
+result that enters before the write's ``reg_req`` rises is not affected, and
+one that enters after its ``reg_ack`` rises is. Results that enter in between
+see either value, but results enter in record order, so the first that sees
+the new value is followed only by results that see it too, until the next
+write. Results that entered the queue before the bit was set are
+held and offered as usual, whatever ``res_ready`` does, and an offered result
+is never withdrawn. Clearing the bit brings back no dropped result.
+
 Result port
 ~~~~~~~~~~~
 
@@ -345,7 +378,8 @@ edges after the edge that read the record's tap 255. That number is the
 latency, and it is at most 74 (the goal ``bench_latency_cycles``).
 
 The block holds at most four results, the one offered on the port included.
-The sequencer starts a record only when it can reserve room for its result.
+The sequencer starts a record only when it can reserve room for its result,
+and a result dropped by the healthy-result filter gives its room back.
 While ``res_ready`` stays low, four results are held, the sequencer stops at a
 record boundary, and ``dig_ready`` falls once the free bank is full. No result
 is lost.
@@ -398,6 +432,7 @@ Register map
      - ``CONTROL``
      - RW
      - ``BASELINE_HOLD`` in bit 0, which stops baseline updates (see Baseline hold); reset 0; added in release 1.1
+       ``FAULTS_ONLY`` in bit 1, which drops healthy results (see Healthy-result filter); reset 0; added in release 2.1
    * - 0x1000 + 256g + t
      - ``TEMPLATE``
      - W
@@ -415,8 +450,9 @@ The registers at 0x0000 to 0x0004 are the control registers. Unlisted bits
 read as 0 and are ignored when written. A shift or multiple
 field written as 0 is stored as 1. Reads of ``TEMPLATE`` and of unlisted
 addresses return 0, and writes to unlisted addresses are acknowledged and
-ignored. A read of ``CONTROL`` returns ``BASELINE_HOLD`` in bit 0 as it stands
-when the core performs the read.
+ignored. A read of ``CONTROL`` returns ``BASELINE_HOLD`` in bit 0 and, from
+release 2.1, ``FAULTS_ONLY`` in bit 1, as they stand when the core performs the
+read.
 
 Template writes
 ~~~~~~~~~~~~~~~
@@ -488,6 +524,16 @@ Requests that meet
        waiting read returns the word unchanged.
    * - ``BASELINE_LO`` write while ``BASELINE_HOLD`` is 1 (release 1.1)
      - Written as usual. The hold stops only the classifier's write-backs.
+   * - ``CONTROL`` write while results are held (release 2.1)
+     - Each result samples ``FAULTS_ONLY`` at its entry edge, E + 15. Results
+       that entered at or before the edge at which the core performs the write
+       stay in the queue and leave in order, and later ones follow the new
+       value (see Healthy-result filter).
+   * - ``FAULTS_ONLY`` set and every record healthy (release 2.1)
+     - Results that entered the queue at or before the write are still
+       offered and must be taken, and while four are held the sequencer
+       stops as usual. Once none is held, ``res_valid`` stays low, and the
+       sequencer and the digitizer port run as with ``res_ready`` high.
 
 Resets
 ------
@@ -508,8 +554,9 @@ running.
        which ``rst_core_n`` is seen low, and leaves it at the second edge at
        which it is seen high. The banks, the sequencer, the pipeline and the
        queue are emptied, and the control registers (``CONTROL`` among them)
-       and ``DISCARDS`` return to their reset values, so ``BASELINE_HOLD`` is 0
-       and baseline updates resume. ``dig_ready`` and ``res_valid`` are low
+       and ``DISCARDS`` return to their reset values, so ``BASELINE_HOLD`` and
+       ``FAULTS_ONLY`` are 0, baseline updates resume and healthy results
+       leave again. ``dig_ready`` and ``res_valid`` are low
        in reset.
        Memory contents (templates and baselines) are kept. A memory write
        issued before the core entered reset is complete, and none is issued
