@@ -10,7 +10,10 @@ sheet, the changed specification and the RTL patch, added cases H1 to H5. A
 review of the 140 MHz grade's plan, against the hand-off sheet, the grade's
 limits and the memories' Liberty views, added cases G1 to G5. A review of
 release 2.0's pool of spare cells, against the requirements as the plan states
-them and the plan's release 2.0 section, added cases S1 to S8.
+them and the plan's release 2.0 section, added cases S1 to S8. A review of
+release 2.1's metal-only change, against the requirements as the plan states
+them, the healthy-result filter's interface rule, the plan's release 2.1
+section and its connection table, added cases M1 to M4.
 Each row gives the failing case, its severity, the fix now in the
 specification or the plan, and the testbench run or flow run that covers it. Testbench runs are named by their plusargs, and
 flow figures come from the runs recorded under ``runs/``.
@@ -356,7 +359,8 @@ flow figures come from the runs recorded under ``runs/``.
        both corners, slew, capacitance, DRC, LVS and antennas) and shifted
        through every chain in simulation. A net across units takes a spare
        inverter pair as a repeater.
-     - The plan's proof of a later change (not yet exercised)
+     - The plan's proof of a later change, first exercised by release 2.1
+       (``make faults-checks``, sign-off of release 2.1)
    * - S5
      - The room is checked over the whole die, but the pool lands in the
        control bands and the spine, each sized at 62% alone. A cluster of
@@ -373,8 +377,9 @@ flow figures come from the runs recorded under ``runs/``.
      - low
      - The plan names the source of its list, the 14 gates that release
        1.1's ECO placed. A rehearsal, release 1.1's change made from the pool
-       of a layout of release 1.0's RTL, was not run and stays open.
-     - Open
+       of a layout of release 1.0's RTL, was not run. Release 2.1 makes a
+       real change from the pool in its place.
+     - Release 2.1 (``make faults-checks``, sign-off of release 2.1)
    * - S7
      - The peak merge takes 7 clusters, but the plan listed no change for it.
      - low
@@ -387,6 +392,53 @@ flow figures come from the runs recorded under ``runs/``.
      - The figures are restated from the routed layout, tree and
        ``scan_en`` buffers included.
      - Release 2.0's run record
+   * - M1
+     - The connection table put the filter flop's reset on the reset pin net
+       of ``done_rdata[26]``, which has no reset in the RTL, so the net is a
+       tie-high tree. The flop's gate is open during reset, so a core reset
+       loads bit 1 of the last access's write data (a ``TEMPLATE`` write of
+       0x2 leaves ``FAULTS_ONLY`` at 1 after reset), against the interface's
+       reset value of 0.
+     - high
+     - The reset comes from the reset leaf of ``base_req`` in the register
+       file, which the core reset drives. The plan names it.
+     - ``make faults-equivalence`` (the first trial, with the tie-high net,
+       did not end within 8 minutes and was stopped), the ``faults_only``
+       bench run's core reset with the bit set, sign-off's gatesim on the
+       changed netlist
+   * - M2
+     - With ``res_ready`` low, four healthy results held and the bit then
+       set, ``res_valid`` stays high and the sequencer and digitizer port stay
+       stopped until the four are taken, but the interface's row for the bit
+       set with every record healthy said that ``res_valid`` stays low and
+       both run as with ``res_ready`` high.
+     - medium
+     - The row and the filter section say that results held before the
+       write are offered and must be taken, and that the result port holds
+       off neither the sequencer nor the digitizer port once none is held.
+       The result port section says that a dropped result gives its room
+       back.
+     - ``faults_only`` bench run (a write while healthy results are held
+       with ``res_ready`` low)
+   * - M3
+     - The used flop stood fourth from the end of its chain, behind a spare
+       flop whose gate stays closed outside shift, so its scan input was
+       untimed in the functional mode, as release 2.0's plan rules out for a
+       working flop.
+     - low
+     - The change moves the flop ahead of the nine spare flops of its chain
+       by three scan-input moves, and the ECO stage counts unconstrained
+       endpoints in both modes.
+     - The ECO stage (0 unconstrained endpoints in either mode), sign-off's
+       constrained check in the functional mode, ``make faults-checks``
+       (scan shift)
+   * - M4
+     - The plan's count of 933 spares left tied took in the 228 tie cells,
+       and one tie cell is left without a load.
+     - low
+     - The plan counts 705 spare gates, flops, clock gates and diodes left on
+       their tie nets and names the unloaded tie cell.
+     - ``make faults-spares`` (change leaves)
 
 The review of release 1.1 also worked these cases and found them as
 specified: a ``CONTROL`` write meeting a record before its baseline read,
@@ -428,3 +480,23 @@ rule on the tie nets as laid; the tie fanout (38 low inputs on five tie cells
 within the fanout limit of eight); the idle power of 38 spare gates (about
 0.14 mW, idle at most about 9.4% of full load); and the area and utilization
 arithmetic.
+
+The review of release 2.1 also worked these cases and found no fault: a
+``CONTROL`` write while a healthy result is offered with ``res_ready`` low (it
+stays until taken, because the drop depends on ``push`` alone); the
+reservation count, whose changed logic matched ``claimed + queue_reserve -
+taken - dropped`` modulo 8 in all 2,048 input cases, a take and a drop at a
+count of 4 giving 2; the bit set with every record healthy and ``res_ready``
+high (the count stays at 2 or below); a write one edge before, at and after a
+result's entry edge, whose outcome the interface states exactly whatever
+``res_ready`` does; a register reset during a ``CONTROL`` write; the used flop
+in shift, capture and hold at the fast corner; the long nets (426, 573 and
+321 um routed, 0.08 to 0.19 pF against 0.3 pF, about 0.75 ns of transition on
+an ``inv_1`` against 2.5 ns, no antenna violation); every input of the used
+spares joined and the polarity through the inverter chain; the unused spares
+in the proofs, whose inputs stay tied and whose outputs reach only scan
+inputs; the frozen check and the base-layer comparison against fill and tie
+cells (no cell moves, and the unloaded tie cell keeps its place); and the
+read-back select, which is exactly ``decoding`` and ``access_addr ==
+0x0004`` (200,000 random evaluations of the changed read path matched the
+patched RTL).

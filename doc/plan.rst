@@ -873,6 +873,209 @@ spares, and is proved as follows.
   scan shift simulation shifts every chain of the changed netlist. The first
   three do not see a broken chain or a slow path.
 
+Release 2.1, the healthy-result filter
+--------------------------------------
+
+Release 2.1 adds ``FAULTS_ONLY`` (bit 1 of ``CONTROL``), which keeps healthy
+results off the result port, as a metal-only change on release 2.0's routed
+database. The interface page specifies the function and the edge at which a
+result samples the bit. The change is a patch in ``eco/faults_only/`` (RTL,
+model and testbench) that make applies over release 1.1's patch in
+``build/eco/faults_only/src``. Releases 1.0 to 2.0 are left as they are, and
+release 2.0's flow, settings and spare stage are not touched, so that make
+rebuilds its database exactly before the change is laid on it.
+
+The patched RTL
+~~~~~~~~~~~~~~~
+
+The register file gains the filter bit, a flop on the hold bit's write enable
+behind a clock gate of its own, reset to 0 by the core reset, and reads it
+back in bit 1 of ``CONTROL``. The result queue forms
+
+* ``dropped = push & faults_only & (push_class == 0)``,
+* ``kept = push & ~dropped``, which takes the place of ``push`` in the
+  queue's load, store and valid logic, and
+* ``claimed <= claimed + queue_reserve - taken - dropped``, so a dropped
+  result gives back its reservation at its entry edge.
+
+Synthesis of the patched RTL maps this to a flop, a clock gate and 36 gates
+(six ``xor2_1``, three ``xnor2_1``, four ``a22oi_1``, three ``a21o_1``, an
+``and4_1``, an ``o21ai_1`` and two ``nand2b_1`` among them), which replace 31
+gates of release 2.0's queue and register file. The pool holds none of
+``xnor2_1``, ``and4_1``, ``o21ai_1`` or ``nand2b_1``, and the replaced gates
+would be left without loads. The change is therefore laid as three additions
+in front of release 2.0's logic, which leave every existing gate in use:
+
+* a filter at the queue's input, whose ``kept`` net takes the five loads of
+  ``push`` in the queue (four gates and the output gate's inverter),
+* a conditional decrement of ``claimed`` between its flops and its adder,
+  ``claimed - dropped`` taken bit by bit with a borrow, whose three nets take
+  the adder's five loads of the flops, while the room output to the
+  sequencer still reads the flops, and
+* an OR of ``decoding & hold_access & faults_only`` into bit 1 of the read
+  data, whose select is the pair of nets that already selects the hold bit
+  into bit 0.
+
+The flow's equivalence proof holds the changed netlist to the patched RTL.
+
+Spares used
+~~~~~~~~~~~
+
+The change takes 17 spares from four clusters, listed with the farthest cell
+on the nets that each joins, and moves two more spare flops in their chain.
+``eco/faults_only/connections.txt`` holds every connection by cell and pin,
+61 in all, and the ECO stage reads nothing else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Spare
+     - Function
+     - Farthest cell joined
+   * - ``spare_register_file_1_sdfrbpq_1_0``
+     - ``faults_only``, D from ``access_wdata[1]``
+     - 292 um, the write data flops
+   * - ``spare_register_file_1_slgcp_1_0``
+     - its gate, GATE on the hold bit's enable
+     - 129 um, the hold gate
+   * - ``spare_register_file_1_nand3_1_0``
+     - read select of the bit, active low
+     - 417 um, the bit's other load
+   * - ``spare_register_file_1_inv_1_0``
+     - read data bit 1 before the change, inverted
+     - 166 um
+   * - ``spare_register_file_1_nand2_1_0``
+     - read data bit 1 after the change
+     - 32 um
+   * - ``spare_result_queue_0_nor2_1_0``
+     - class is healthy
+     - 178 um, the queue's entries
+   * - ``spare_result_queue_0_nand3_1_0``
+     - ``dropped``, active low
+     - 424 um, the filter bit's flop
+   * - ``spare_result_queue_0_and2_1_0``
+     - ``kept``
+     - 120 um
+   * - ``spare_result_queue_0_inv_1_0``
+     - ``dropped``, first repeater
+     - 424 um
+   * - ``spare_register_file_1_inv_1_1``
+     - ``dropped``, second repeater, inverted
+     - 538 um
+   * - ``spare_sequencer_4_inv_1_0``
+     - ``dropped`` at the count
+     - 532 um
+   * - ``spare_sequencer_4_xor2_1_0``
+     - ``claimed[0] ^ dropped``
+     - 209 um, the count's adder
+   * - ``spare_sequencer_4_nor2_1_0``
+     - borrow into bit 1
+     - 209 um
+   * - ``spare_sequencer_4_inv_1_1``
+     - ``claimed[1]`` inverted
+     - 203 um
+   * - ``spare_sequencer_4_mux2_1_0``
+     - ``claimed[1]`` less the borrow
+     - 209 um
+   * - ``spare_sequencer_4_nor3_1_0``
+     - borrow into bit 2
+     - 209 um
+   * - ``spare_spine_3_0_xor2_1_0``
+     - ``claimed[2]`` less the borrow
+     - 316 um
+
+By kind, that is one flop, one clock gate, five ``inv_1``, two ``nand3_1``,
+two ``nor2_1``, two ``xor2_1``, and one each of ``nand2_1``, ``and2_1``,
+``mux2_1`` and ``nor3_1``. Clusters ``register_file`` 1 (6 spares),
+``result_queue`` 0 (4), ``sequencer`` 4 (6) and ``spine_3`` 0 (1) give them.
+The other 705 spare gates, flops, clock gates and diodes stay on their tie
+nets, all 76 diodes among them, and the 228 tie cells stay in place, one of
+them (``spare_register_file_1_tiehigh_0``) without a load. The count's
+third bit takes a second cluster's ``xor2_1``, since each cluster holds one,
+and the second bit an ``xor2_1`` made of the mux and an inverter.
+
+The queue's count stands about 880 um north of its input, beside the
+sequencer that reads its room output. ``dropped`` therefore runs from
+``result_queue`` 0 to ``sequencer`` 4 through the inverters of
+``result_queue`` 0 and ``register_file`` 1, in legs of about 420 and 530 um,
+so that no ``_1`` cell drives more than its 0.3 pF limit or a slew above
+2.5 ns. The filter bit runs about 420 um from ``register_file`` 1 to the
+queue's filter on the flop's own drive.
+
+The new flop is clocked by its cluster's spare gate, whose CLK already sits on
+the core clock tree and whose GATE is cut from the tie net and joined to the
+hold bit's enable (``resetting | hold_write``). The gate is therefore open in
+the same cycles as the hold gate, during reset too, and in shift through
+``scan_en`` on SCE. RESET_B is cut from the tie high net and joined to a
+reset leaf of the register file (the one of ``base_req``, 6 loads before, 7 after).
+In release 2.0 the flop stands fifth of nine spare flops at the end of its
+chain. Left there, it would take its scan input from a spare flop whose gate
+stays closed outside shift, and that input would be untimed in the functional
+mode. The change therefore moves it ahead of the nine, by three scan-input
+moves: the flop takes the scan input of the first spare flop
+(``spare_classifier_6_sdfrbpq_1_0``), that flop takes the moved flop's
+output, and the flop that followed the moved one
+(``spare_register_file_0_sdfrbpq_1_0``) takes the output of the one that
+preceded it. The chains keep their lengths, and the two spare flops stay tied.
+
+Timing
+~~~~~~
+
+The flow's timer on the routed trial of this mapping, with extracted wires and
+5% derates, gave the following worst slack for the new paths, against
+7.8125 ns in the functional mode. Sign-off's figures are in the run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - New path
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+   * - filter bit to the count's flops, through the drop net
+     - +1.461
+     - +0.392
+   * - read select and filter bit to read data bit 1
+     - +1.714
+     - +0.317
+   * - hold bit's enable to the new gate
+     - +2.241
+     - +0.557
+   * - filter bit to the queue's load, store and valid logic
+     - +3.715
+     - +0.332
+   * - core reset to the new flop (recovery, removal)
+     - +5.077
+     - +0.628
+   * - write data to the new flop
+     - +6.092
+     - +0.212
+   * - moved scan inputs, functional mode
+     - +6.246
+     - +0.208
+
+In shift the worst hold slack of the new paths is +0.182 ns, at the scan
+input behind the first spare flop. The worst path of the block is the same
+path outside the change before and after it (+0.336 ns setup at the slow
+corner).
+
+Proof of the change
+~~~~~~~~~~~~~~~~~~~
+
+The change is proved as release 2.0's plan states. The flow's equivalence
+proof holds the changed routed netlist to the patched RTL, and sign-off's
+equiv and rtl checks hold it to the patched synthesis and the patched RTL.
+Sign-off's ``[frozen]`` table starts from release 2.0's routed DEF and keeps
+``base_layers``, ``placement``, ``pins``, ``pin_order`` and ``outline``, with
+goals of no cell added, removed, resized or moved and at most 60 nets rerouted
+(the 43 nets whose pins the change moves, with room for wires that the router
+moves beside them). ``make faults-base-layers`` compares the base layers of
+the two GDS files, and the scan shift simulation shifts every chain of the
+changed netlist. The ECO stage itself stops on any cell that is added,
+removed, moved or resized, and repairs an antenna only with a diode of the
+pool.
+
 Measured figures
 ----------------
 
