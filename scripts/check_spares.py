@@ -122,7 +122,11 @@ def main():
     parser.add_argument("--settings", required=True, help="layout settings of the release, which plan the pool")
     parser.add_argument("--report", help="file for the pool's figures")
     parser.add_argument("--near", nargs="*", default=[], help="instance patterns whose nearest clusters to report")
+    parser.add_argument("--used", help="connections of a metal-only change that took spares from the pool")
+    parser.add_argument("--start", help="layout before that change, whose nets the connections name as =CELL/PIN")
     args = parser.parse_args()
+    if args.used and not args.start:
+        parser.error("--used needs --start")
 
     settings = read_settings(args.settings)
     mix = {master: int(count) for master, count in zip(settings["spare_mix"][::2], settings["spare_mix"][1::2])}
@@ -223,6 +227,37 @@ def main():
             failures.append(f"net {net} reaches {len(reached)} scan inputs")
         return flops[0] if len(flops) == 1 and len(reached) == 1 else None
 
+    # Read the change's connections, with the nets that it names resolved in the layout before it
+    used = {}
+    taken = []
+    if args.used:
+        print(f"spares: reading {args.start}")
+        start_nets = read_def(args.start, sizes)[1]
+        start_net_of = {pin: net for net, pins in start_nets.items() for pin in pins}
+        with open(args.used) as table:
+            for number, line in enumerate(table, 1):
+                line = line.split("#")[0].split()
+                if not line:
+                    continue
+                if len(line) != 3:
+                    sys.exit(f"spares: FAIL cannot read line {number} of {args.used}")
+                cell, pin, target = line
+                if target.startswith("="):
+                    reference = target[1:].rsplit("/", 1)
+                    target = start_net_of.get(tuple(reference))
+                    if target is None:
+                        sys.exit(f"spares: FAIL {line[2]} is on no net in {args.start}")
+                used[(cell, pin)] = target
+        for (cell, pin), target in sorted(used.items()):
+            if cell not in components:
+                failures.append(f"change: {cell} is not in the layout")
+            elif net_of.get((cell, pin)) != target:
+                failures.append(f"change: {cell}/{pin} is on {net_of.get((cell, pin))}, not on {target}")
+        taken = sorted({cell for cell, pin in used if cell.startswith("spare_") and pin != "SCD"})
+        chained = sorted({cell for cell, pin in used if cell.startswith("spare_")} - set(taken))
+        lines.append(f"change: {len(used)} connections, {len(taken)} spares taken, {len(chained)} spare flops moved "
+                     f"in their chain alone")
+
     # Sort the spare cells into clusters
     regions = sorted(planned, key=len, reverse=True)
     clusters = collections.defaultdict(list)
@@ -265,6 +300,18 @@ def main():
     lines.append("kinds: " + ", ".join(f"{master} {count}" for master, count in sorted(kinds.items())))
     area = sum(sizes[components[name][0]][0] * sizes[components[name][0]][1] for names in clusters.values() for name in names)
     lines.append(f"pool: {len(clusters)} clusters, {sum(len(names) for names in clusters.values())} cells, {area:.1f} um2")
+    if used:
+        taken_kinds = collections.Counter(components[cell][0] for cell in taken if cell in components)
+        lines.append("change takes: " + ", ".join(f"{master} {count}" for master, count in sorted(taken_kinds.items())))
+        lines.append("change leaves: " + ", ".join(f"{master} {count - taken_kinds.get(master, 0)}"
+                                                   for master, count in sorted(kinds.items())))
+        by_cluster = collections.defaultdict(list)
+        for cell in taken:
+            for key, names in clusters.items():
+                if cell in names:
+                    by_cluster[key].append(cell[len(f"spare_{key[0]}_{key[1]}_"):])
+        for key, cells in sorted(by_cluster.items()):
+            lines.append(f"change takes from cluster {key[0]} {key[1]}: {' '.join(cells)}")
 
     # Inputs on the cluster's own tie nets, outputs unloaded
     for key, names in sorted(clusters.items()):
@@ -288,6 +335,10 @@ def main():
                     continue
                 if pin_direction not in ("INPUT", "OUTPUT"):
                     continue
+                if (name, pin) in used:
+                    if pin_direction == "OUTPUT" and (net is None or not loads(net)):
+                        failures.append(f"{label}: {name}/{pin} is taken by the change but drives nothing")
+                    continue
                 if pin_direction == "INPUT":
                     wanted = {(FLOP, "RESET_B"): "high"}.get((master, pin), "low")
                     if (master, pin) in {(FLOP, "SCE"), (GATE, "SCE")}:
@@ -310,6 +361,10 @@ def main():
                         failures.append(f"{label}: {name}/{pin} is not on a {wanted} tie net of its cluster")
                 else:
                     if master == GATE:
+                        continue
+                    if master == FLOP and name in taken:
+                        if net is None or not loads(net):
+                            failures.append(f"{label}: {name}/{pin} is taken by the change but drives nothing")
                         continue
                     if master == FLOP:
                         if net is None or not feeds_scan_only(net):
