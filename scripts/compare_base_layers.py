@@ -27,11 +27,26 @@ def routing_layers(properties):
     return numbers
 
 
+def layer_names(properties):
+    """Names of the layers by number and datatype."""
+    with open(properties) as text:
+        content = text.read()
+    names = {}
+    for block in re.findall(r"<properties>(.*?)</properties>", content, re.S):
+        name = re.search(r"<name>([^<]*)</name>", block)
+        source = re.search(r"<source>(\d+)/(\d+)", block)
+        if name and source:
+            names[(int(source.group(1)), int(source.group(2)))] = name.group(1)
+    return names
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("before", help="GDS of the start layout")
     parser.add_argument("after", help="GDS of the changed layout")
     parser.add_argument("--top", default="nozzle_sensor")
+    parser.add_argument("--metals", action="store_true",
+                        help="also list which metal and via layers differ, for the masks a change needs")
     parser.add_argument("--properties", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                              "platforms/ihp-sg13g2/sg13g2.lyp"),
                         help="the kit's layer properties, which name the layers")
@@ -76,6 +91,18 @@ def main():
                   f"({box.right / 1000:.2f}, {box.top / 1000:.2f}) um")
         else:
             print(f"base layers: {layer}/{datatype} equal")
+    # List the metal and via layers that the change alters, which decide its new masks
+    if args.metals:
+        names = layer_names(args.properties)
+        for layer, datatype in sorted(pair for pair in pairs if pair[0] in skipped):
+            regions = []
+            for layout, top in layouts:
+                index = layout.find_layer(layer, datatype)
+                regions.append(db.Region(top.begin_shapes_rec(index), store) if index is not None else db.Region())
+            count = (regions[0] ^ regions[1]).count()
+            name = names.get((layer, datatype), f"{layer}/{datatype}")
+            print(f"metal layers: {name} ({layer}/{datatype}) " + (f"differs in {count} shapes" if count else "equal"))
+
     if differing:
         print(f"base layers: FAIL, {differing} of {len(compared)} base layers differ")
         sys.exit(1)

@@ -108,7 +108,7 @@ faults-spares: faults-layout
 
 # Base layers against release 2.0's masks
 faults-base-layers: faults-gds $(FAULTS_BASE)
-	python3 scripts/compare_base_layers.py $(RESPIN_FLOW)/final.gds $(FAULTS_DIR)/final.gds
+	python3 scripts/compare_base_layers.py $(RESPIN_FLOW)/final.gds $(FAULTS_DIR)/final.gds --metals
 
 faults-floorplan: faults-layout
 	python3 scripts/check_floorplan.py $(RESPIN_FLOW)/placed.def --routed $(FAULTS_DIR)/final.def
