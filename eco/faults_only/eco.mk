@@ -137,7 +137,7 @@ faults-ci: faults-bench respin-ci
 
 # Sign-off of release 2.1
 # The own checks run whatever the verdict, and the target then fails with the command.
-faults-signoff: faults-views
+faults-signoff: faults-views faults-synth
 	@$(MAKE) --no-print-directory faults-power
 	@signoff run $(FAULTS_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/nozzle_sensor_faults_only; \
 	    verdict=$$?; $(MAKE) --no-print-directory faults-checks || exit 1; exit $$verdict
