@@ -62,6 +62,27 @@ nozzle_sensor_baseline_hold,setup_slack_ns,0.448865
 nozzle_sensor_baseline_hold,synth_cells,58048
 nozzle_sensor_baseline_hold,timed_endpoints,47650
 nozzle_sensor_baseline_hold,wire_length_um,3.99228e+06
+nozzle_sensor_faults_only,bench_idle_end_ns,450467
+nozzle_sensor_faults_only,bench_idle_start_ns,419211
+nozzle_sensor_faults_only,bench_latency_cycles,15
+nozzle_sensor_faults_only,bench_product_end_ns,2.28693e+06
+nozzle_sensor_faults_only,bench_product_start_ns,2.2149e+06
+nozzle_sensor_faults_only,bench_record_cycles,256
+nozzle_sensor_faults_only,bench_workload_end_ns,2.729e+06
+nozzle_sensor_faults_only,bench_workload_start_ns,2.21489e+06
+nozzle_sensor_faults_only,cell_area_um2,1.3107e+06
+nozzle_sensor_faults_only,core_area_um2,3.56921e+06
+nozzle_sensor_faults_only,die_area_um2,3.65029e+06
+nozzle_sensor_faults_only,excepted_endpoints,1000
+nozzle_sensor_faults_only,exceptions,22
+nozzle_sensor_faults_only,hold_slack_ns,0.090196
+nozzle_sensor_faults_only,max_delays_ns,47.8125
+nozzle_sensor_faults_only,period_ns,7.8125
+nozzle_sensor_faults_only,power_mw,129.773
+nozzle_sensor_faults_only,setup_slack_ns,0.403007
+nozzle_sensor_faults_only,synth_cells,58097
+nozzle_sensor_faults_only,timed_endpoints,47650
+nozzle_sensor_faults_only,wire_length_um,4.09469e+06
 nozzle_sensor_respin,bench_idle_end_ns,35064
 nozzle_sensor_respin,bench_idle_start_ns,3808
 nozzle_sensor_respin,bench_latency_cycles,15
