@@ -366,7 +366,8 @@ see either value, but results enter in record order, so the first that sees
 the new value is followed only by results that see it too, until the next
 write. Results that entered the queue before the bit was set are
 held and offered as usual, whatever ``res_ready`` does, and an offered result
-is never withdrawn. Clearing the bit brings back no dropped result.
+is never withdrawn. Clearing the bit brings back no dropped result, and a
+dropped result never shows on the result fields.
 
 Result port
 ~~~~~~~~~~~
