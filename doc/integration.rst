@@ -649,6 +649,42 @@ A metal-only change takes spares as follows:
   XOR of the base layers of the two GDS files (``make respin-base-layers
   CHANGED_GDS=FILE``), full sign-off and a scan shift simulation.
 
+Release 2.1, healthy-result filter
+----------------------------------
+
+Release 2.1 adds ``FAULTS_ONLY`` (bit 1 of ``CONTROL``), which keeps healthy
+results off the result port (interface page, Healthy-result filter). It is
+release 2.0 with new metal and via masks. The change reconnects 17 spare cells
+and moves three scan inputs on release 2.0's routed database, and adds,
+removes, moves or resizes no cell, so every mask below the first metal, fill
+included, is release 2.0's:
+
+- New masks are needed for ``Metal1`` to ``Metal5`` and the vias between
+  them (``Via1`` to ``Via4``). ``TopVia1`` and ``TopMetal1`` carry only the
+  grid and are unchanged, and the base layers of the two GDS files are
+  equal (``make faults-base-layers``).
+- The outline, pins, pin order and supplies are release 1.0's, and the LEF
+  (``views/2.1/nozzle_sensor.lef``) equals release 1.0's but for the pins'
+  antenna figures. Use the timing views in ``views/2.1/`` with the GDS,
+  netlist, SPEF and SDC that ``make faults-views`` writes to
+  ``build/eco/faults_only/src/build/views/``.
+- Scan keeps eight chains of 1,402 or 1,403 flops. The flop that the change
+  takes moved ahead of the spare flops of chain 3, so the chain order differs
+  from release 2.0's, and your test patterns must be regenerated from release
+  2.1's netlist.
+- The clock tree is release 2.0's. In the functional mode the new flop joins
+  the ``clk_core`` sinks, through its own gate, which opens with the hold
+  bit's gate.
+- Software that never sets bit 1 of ``CONTROL`` sees release 2.0's behaviour.
+  A read of ``CONTROL`` now returns ``FAULTS_ONLY`` in bit 1.
+
+Power and static drop of release 2.1 equal release 2.0's (``make
+faults-power``, the patched testbench's activity, typical corner): 63.552 mW
+of standard cells at full load, 44.0% of that at the product rate and 10.0% at
+idle, and a drop of 0.50% on ``VDD`` and 0.18% on ``VSS``. The filter does not
+lower the block's power, since every record is still classified. It lowers
+the result traffic on your side.
+
 Known limitations
 -----------------
 
@@ -683,4 +719,5 @@ Known limitations
   follow the spare flops in shift, are therefore timed by the layout flow's
   timer but not by sign-off's, and release 2.0 is not signed off until they
   are. Its shift-mode timing model carries the scan outputs' arcs as the
-  layout tool times them.
+  layout tool times them. Release 2.1 keeps 37 of those spare flops, so the
+  same holds for it.
