@@ -246,3 +246,30 @@ has a record beside this table.
      - 0 router, 0 deck
      - 1,310,703; 1,273,747; 1,295,064 and 1,295,329
      - 61.9%; 60.1%; 61.1%
+   * - `release 2.1 ECO, first trial <release-2.1.rst>`__
+     - metal-only ECO to GDS; equivalence proof not ended after 8 minutes, the new flop's reset on a tie-high net
+     - +0.336
+     - 0
+     - +0.087
+     - not run (incremental routing of 41 nets)
+     - 0 router
+     - 1,310,703
+     - 61.9%
+   * - `release 2.1 ECO, reset fixed and flop moved ahead in its chain <release-2.1.rst>`__ (36d87c5)
+     - metal-only ECO to GDS, equivalence PASS; frozen passed, nets_rerouted goal of 60 missed (64)
+     - +0.336
+     - 0
+     - +0.087
+     - not run (incremental routing of 43 nets)
+     - 0 router
+     - 1,310,703
+     - 61.9%
+   * - `release 2.1, recorded sign-off run, clean checkout <release-2.1.rst>`__ (b538b68)
+     - ECO to GDS, full sign-off with --record: SIGNOFF FAIL, 26 passed; release 1.1's bench failed on bit 1, constrained open; own checks passed
+     - +0.403 (sign-off)
+     - 0
+     - +0.090 (sign-off)
+     - not run (incremental routing)
+     - 0 router, 0 deck
+     - 1,310,703
+     - 61.9%
