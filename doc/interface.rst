@@ -346,16 +346,16 @@ classified, and its baseline is updated by the usual rule, or held while
 nozzles that need attention.
 
 A result samples the bit at its entry edge, edge E + 15, where E is the edge
-that reads the record's tap 255. At that edge the result enters the queue,
-and with ``res_ready`` high and the queue empty it is the edge at which
+that reads the record's tap 255. At that edge the result enters the queue, and
+with ``res_ready`` high and the queue empty it is the edge at which
 ``res_valid`` rises. The entry edge does not depend on ``res_ready``, because
 the record reserved its room in the queue before it started. A healthy result
 is dropped when the bit is 1 at its entry edge, that is, when the write that
-set it took effect at an earlier edge. A dropped result gives back its room at
-the entry edge, so the sequencer never waits for it. With the bit set and no
-result held, a run of healthy records never fills the queue, so the result
-port holds off neither the sequencer nor the digitizer port, whatever
-``res_ready`` does.
+set it took effect at an earlier edge. The room is reserved whatever the
+class turns out to be, and a dropped result gives it back at its entry edge,
+so the sequencer waits for a dropped result no longer than that. With the bit set and no result held, a run of healthy records never
+fills the queue, so the result port holds off neither the sequencer nor the
+digitizer port, whatever ``res_ready`` does.
 
 The core performs a write to ``CONTROL`` at one ``clk_core`` edge W, as for
 the baseline hold. A result whose entry edge comes after W sees the new value,
@@ -364,10 +364,10 @@ result that enters before the write's ``reg_req`` rises is not affected, and
 one that enters after its ``reg_ack`` rises is. Results that enter in between
 see either value, but results enter in record order, so the first that sees
 the new value is followed only by results that see it too, until the next
-write. Results that entered the queue before the bit was set are
-held and offered as usual, whatever ``res_ready`` does, and an offered result
-is never withdrawn. Clearing the bit brings back no dropped result, and a
-dropped result never shows on the result fields.
+write. Results that entered the queue at or before the edge W of the write
+that set the bit are held and offered as usual, whatever ``res_ready`` does,
+and an offered result is never withdrawn. Clearing the bit brings back no
+dropped result, and a dropped result never shows on the result fields.
 
 Result port
 ~~~~~~~~~~~
