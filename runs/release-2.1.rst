@@ -51,6 +51,17 @@ The bound had been set without a count of the nets that the detailed router
 moves beside the new wires. It found 21 of them besides the 43 touched nets,
 and the plan now bounds the change at twice the touched nets (86).
 
+The testbench, written from the interface page, passed on the patched RTL
+and failed on every planted fault of the filter (no filter, the bit sampled
+one edge late, a dropped result that keeps its room, every class dropped, bit
+1 missing from the read-back or kept through a core reset, an offered result
+withdrawn). Writing it found two sentences of the page to correct: a record
+reserves its room whatever its class, so the sequencer can wait for a dropped
+result up to its entry edge, not never; and the results held when the bit is
+set are those that entered at or before the write's edge. The sign-off command
+allows twelve bench runs, so the idle run now follows the first-after-idle run
+in one simulation.
+
 Release 2.0's tool row was run again with this sign-off version
 (``--only constrained``, 454 s). It failed as before, on the eight scan
 outputs in shift, so the row stands for release 2.0 and, worded for the 37
