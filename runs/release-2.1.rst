@@ -52,10 +52,11 @@ moves beside the new wires. It found 21 of them besides the 43 touched nets,
 and the plan now bounds the change at twice the touched nets (86).
 
 The testbench, written from the interface page, passed on the patched RTL
-and failed on every planted fault of the filter (no filter, the bit sampled
-one edge late, a dropped result that keeps its room, every class dropped, bit
-1 missing from the read-back or kept through a core reset, an offered result
-withdrawn). Writing it found two sentences of the page to correct: a record
+and failed on every fault of the filter planted in a copy of the RTL (no
+filter, the bit sampled one edge late, a dropped result that keeps its room or
+returns it late, bubble results dropped too, bit 1 missing from the read-back
+or kept through a core reset, an offered result withdrawn). Testbench work
+from the page found two sentences of it to correct: a record
 reserves its room whatever its class, so the sequencer can wait for a dropped
 result up to its entry edge, not never; and the results held when the bit is
 set are those that entered at or before the write's edge. The sign-off command
