@@ -921,8 +921,9 @@ The flow's equivalence proof holds the changed netlist to the patched RTL.
 Spares used
 ~~~~~~~~~~~
 
-The change takes 17 spares from four clusters, listed with the farthest cell
-on the nets that each joins, and moves two more spare flops in their chain.
+The change takes 17 spares from four clusters and moves two more spare flops
+in their chain. Each is listed with the farthest cell on the nets that it
+joins, in the changed layout.
 ``eco/faults_only/connections.txt`` holds every connection by cell and pin,
 61 in all, and the ECO stage reads nothing else.
 
@@ -935,13 +936,13 @@ on the nets that each joins, and moves two more spare flops in their chain.
      - Farthest cell joined
    * - ``spare_register_file_1_sdfrbpq_1_0``
      - ``faults_only``, D from ``access_wdata[1]``
-     - 292 um, the write data flops
+     - 641 um, the first spare flop of its chain
    * - ``spare_register_file_1_slgcp_1_0``
      - its gate, GATE on the hold bit's enable
-     - 129 um, the hold gate
+     - 138 um, on its clock leaf
    * - ``spare_register_file_1_nand3_1_0``
      - read select of the bit, active low
-     - 417 um, the bit's other load
+     - 649 um, the bit's scan load
    * - ``spare_register_file_1_inv_1_0``
      - read data bit 1 before the change, inverted
      - 166 um
@@ -953,7 +954,7 @@ on the nets that each joins, and moves two more spare flops in their chain.
      - 178 um, the queue's entries
    * - ``spare_result_queue_0_nand3_1_0``
      - ``dropped``, active low
-     - 424 um, the filter bit's flop
+     - 600 um, the bit's scan load
    * - ``spare_result_queue_0_and2_1_0``
      - ``kept``
      - 120 um
@@ -974,7 +975,7 @@ on the nets that each joins, and moves two more spare flops in their chain.
      - 209 um
    * - ``spare_sequencer_4_inv_1_1``
      - ``claimed[1]`` inverted
-     - 203 um
+     - 200 um
    * - ``spare_sequencer_4_mux2_1_0``
      - ``claimed[1]`` less the borrow
      - 209 um
@@ -984,6 +985,12 @@ on the nets that each joins, and moves two more spare flops in their chain.
    * - ``spare_spine_3_0_xor2_1_0``
      - ``claimed[2]`` less the borrow
      - 316 um
+   * - ``spare_classifier_6_sdfrbpq_1_0``
+     - scan input moved, still tied
+     - 649 um
+   * - ``spare_register_file_0_sdfrbpq_1_0``
+     - scan input moved, still tied
+     - 499 um
 
 By kind, that is one flop, one clock gate, five ``inv_1``, two ``nand3_1``,
 two ``nor2_1``, two ``xor2_1``, and one each of ``nand2_1``, ``and2_1``,
