@@ -1008,7 +1008,9 @@ sequencer that reads its room output. ``dropped`` therefore runs from
 ``result_queue`` 0 and ``register_file`` 1, in legs of about 420 and 530 um,
 so that no ``_1`` cell drives more than its 0.3 pF limit or a slew above
 2.5 ns. The filter bit runs about 420 um from ``register_file`` 1 to the
-queue's filter on the flop's own drive.
+queue's filter on the flop's own drive, and its scan wire about 640 um to the
+first spare flop of the chain. Sign-off's slew and capacitance checks hold
+both.
 
 The new flop is clocked by its cluster's spare gate, whose CLK already sits on
 the core clock tree and whose GATE is cut from the tie net and joined to the
