@@ -87,6 +87,14 @@ def plusargs(args):
         if line.split()[0] == f"+test={args.run}":
             print(line)
             return 0
+
+    # A bench run may hold several tests in one simulation (+test=first,second), since sign-off allows twelve
+    # runs. The power run then takes its test alone, with that run's other arguments.
+    for line in runs:
+        words = line.split()
+        if words[0].startswith("+test=") and args.run in words[0][len("+test="):].split(","):
+            print(" ".join([f"+test={args.run}"] + words[1:]))
+            return 0
     print(f"power: design.json lists no bench run +test={args.run}", file=sys.stderr)
     return 1
 
