@@ -273,3 +273,12 @@ has a record beside this table.
      - 0 router, 0 deck
      - 1,310,703
      - 61.9%
+   * - `release run of the five releases, clean checkout <release-2.1.rst>`__ (bce293c)
+     - five layouts to GDS, release sign-off: PASS on 1.2 and 1.1 (32, 33 checks); 2.0 FAIL on the tool row alone (31 passed); 2.1 stopped at its own power check before sign-off; 1.0 not finished at this commit
+     - +0.403 (2.0), +0.202 (grade), +0.449 (1.1) (sign-off)
+     - 0
+     - +0.090 (2.0), +0.041 (grade), +0.096 (1.1) (sign-off)
+     - 0 (the grade and 2.0)
+     - 0 router, 0 deck
+     - 1,310,703; 1,273,747; 1,295,329
+     - 61.9%; 60.1%; 61.1%

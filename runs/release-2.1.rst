@@ -176,3 +176,23 @@ last digit (0.50% on ``VDD`` at the same buffer, 0.18% on ``VSS``), since the
 change only adds a few gate loads on new wires. The rows stay joined at their
 ends alone. Via stacks to the straps along them would be a metal-only change
 of their own, and 0.50% stands well within the 3% limit, so none was made.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of bce293c with
+an empty build folder built the five layouts in 17 minutes and ran the
+configurations two side by side. Release 2.0 gave SIGNOFF FAIL on its tool
+row alone (31 passed), and releases 1.2 and 1.1 gave SIGNOFF PASS (32 and 33).
+Release 2.1 stopped before the command, in its own power check::
+
+    power: design.json lists no bench run +test=idle
+    FileNotFoundError: ... build/checks/power/idle.log
+
+The patched testbench runs the idle test after the first-after-idle test in
+one simulation, which the power runs did not look for. They now take a test
+out of such a run with that run's seed (8ebfd15), and release 2.1's power
+check then passed with the same figures (idle window 3.808 to 35.064 us,
+10.0% and 44.0%). Release 2.1's release sign-off is still to be run, and
+release 1.0's run had not finished at this commit.
+

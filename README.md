@@ -24,7 +24,8 @@ under [Releases](#releases), and `runs/README.rst` lists every run.
 Release 2.0's recorded run gave SIGNOFF OPEN, not PASS, on a fault of the
 sign-off command (see the open items). Release 2.1's column comes from its
 recorded run, whose bench figures were renewed with the patched testbench,
-and from its own checks (see Releases).
+and from its own checks. Its coverage and mutant figures come from sign-off's
+bench, coverage and mutant checks on the patched source (see Releases).
 
 | Target | Limit | 1.0 | 1.1 | 1.2, 140 MHz | 2.0, spares | 2.1, filter |
 |---|---|---|---|---|---|---|
@@ -107,17 +108,22 @@ simulation, gating, power and the flow's equivalence proof. Its views are in
 `runs/release-2.1.rst`.
 
 `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
-e55c03c with an empty build folder rebuilt the four releases to GDS with their
-views and power runs, ran the command with the release bars on the four
-configurations, two side by side, and every own check of each (165 minutes).
-Releases 1.0, 1.1 and 1.2 gave SIGNOFF PASS. Release 2.0 gave SIGNOFF FAIL
-with 31 checks passed (record 23 of 23 figures equal, faults 2 of 2), because
-the release bars allow no open row and its constrained check is open on the
-tool row. Every own check of the four releases passed, the spare check among
-them, and make failed on release 2.0's verdict alone. Later commits add the
-list of cluster places to the spare check's report, add the base-layer
-comparison (`make respin-base-layers`), which `make signoff` does not call,
-and change documents and records.
+bce293c with an empty build folder rebuilt the five releases to GDS with
+their views, and ran the command with the release bars, two configurations
+side by side. Releases 1.2 and 1.1 gave SIGNOFF PASS (32 and 33
+checks, record 23 of 23), as in the release run of e55c03c. Release 1.0's run
+had not finished when this README was written; its inputs are unchanged since
+e55c03c, whose release run gave it SIGNOFF PASS. Release 2.0 gave SIGNOFF FAIL with 31 checks passed
+(record 23 of 23, faults 2 of 2), failing only the constrained check on its
+tool row, as in the release run of e55c03c. Release 2.1 did not reach the
+command: its own power check, which runs first, stopped because its
+testbench runs the idle test together with the first-after-idle test and the
+power runs found no run of their own (`design.json lists no bench run
++test=idle`). Commit 8ebfd15 lets the power runs take a test out of such a
+run. On that commit release 2.1's power check passed (idle 10.0%, product
+rate 44.0%), and a sign-off run of release 2.1 limited to lock, design,
+bench, coverage, mutants, gatesim and faults, on the working build, had not
+finished either. Release 2.1's full release run is still to be made.
 
 ## Open items
 
