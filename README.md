@@ -55,7 +55,7 @@ testbench's activity. Density rules are not checked (see the open items).
 ## Releases
 
 **Release 1.0** is the block as `rtl/` holds it, laid out by the flow in
-`flow/`. The release run of commit e55c03c (below) gave SIGNOFF PASS (32
+`flow/`. The release run of commit e55c03c gave SIGNOFF PASS (32
 checks, record 23 of 23 figures equal, faults 9 of 9) with every own check
 passing, as the release run of commit f184156 had. Its views are committed
 in `views/`, and its runs in `runs/release-1.0.rst`.
@@ -63,17 +63,17 @@ in `views/`, and its runs in `runs/release-1.0.rst`.
 **Release 1.1** adds the control register `CONTROL` (bit 0, `BASELINE_HOLD`,
 which stops the baselines from learning) as an ECO on release 1.0's routed
 database: a patch in `eco/baseline_hold/` applied to a copy, 18 cells added,
-none moved. The release run of commit e55c03c gave SIGNOFF PASS on
-`signoff/nozzle_sensor_baseline_hold.toml` (33 checks, frozen 4 of 4, record
-23 of 23). Its views are in `views/1.1/`, and its runs in
+none moved. The release runs of commits e55c03c and bce293c gave SIGNOFF
+PASS on `signoff/nozzle_sensor_baseline_hold.toml` (33 checks, frozen 4 of 4,
+record 23 of 23). Its views are in `views/1.1/`, and its runs in
 `runs/release-1.1.rst`. Its ECO keeps five gates of release 1.0 without loads
 and changes the base layers where its cells stand.
 
 **Release 1.2** is release 1.1's function at 140 MHz, a fresh layout in
 release 1.0's outline and pins, with the baseline and coefficient memories
-clocked early (`grades/140mhz/`, `flow/settings_140mhz.tcl`). The release run
-of commit e55c03c gave SIGNOFF PASS on `signoff/nozzle_sensor_140mhz.toml`
-(32 checks, record 23 of 23). Its views are in `views/140mhz/`, its layout in
+clocked early (`grades/140mhz/`, `flow/settings_140mhz.tcl`). The release runs
+of commits e55c03c and bce293c gave SIGNOFF PASS on
+`signoff/nozzle_sensor_140mhz.toml` (32 checks, record 23 of 23). Its views are in `views/140mhz/`, its layout in
 [runs/layout-140mhz.png](runs/layout-140mhz.png), and its runs in
 `runs/release-1.2.rst`.
 
