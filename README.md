@@ -122,8 +122,9 @@ power runs found no run of their own (`design.json lists no bench run
 +test=idle`). Commit 8ebfd15 lets the power runs take a test out of such a
 run. On that commit release 2.1's power check passed (idle 10.0%, product
 rate 44.0%), and a sign-off run of release 2.1 limited to lock, design,
-bench, coverage, mutants, gatesim and faults, on the working build, had not
-finished either. Release 2.1's full release run is still to be made.
+bench, coverage, mutants, gatesim and faults, on the working build, had
+passed bench (16 of 16 runs) and coverage and was still running mutants,
+gatesim and faults. Release 2.1's full release run is still to be made.
 
 ## Open items
 
