@@ -274,11 +274,20 @@ has a record beside this table.
      - 1,310,703
      - 61.9%
    * - `release run of the five releases, clean checkout <release-2.1.rst>`__ (bce293c)
-     - five layouts to GDS, release sign-off: PASS on 1.2 and 1.1 (32, 33 checks); 2.0 FAIL on the tool row alone (31 passed); 2.1 stopped at its own power check before sign-off; 1.0 not finished at this commit
+     - five layouts to GDS, release sign-off: PASS on 1.2 and 1.1 (32, 33 checks); 2.0 FAIL on the tool row alone (31 passed); 2.1 stopped at its own power check before sign-off; run stopped before 1.0's sign-off ended
      - +0.403 (2.0), +0.202 (grade), +0.449 (1.1) (sign-off)
      - 0
      - +0.090 (2.0), +0.041 (grade), +0.096 (1.1) (sign-off)
      - 0 (the grade and 2.0)
      - 0 router, 0 deck
      - 1,310,703; 1,273,747; 1,295,329
+     - 61.9%; 60.1%; 61.1%
+   * - `release run of the five releases, clean checkout <release-2.1.rst>`__ (9674716)
+     - five layouts to GDS, release sign-off: PASS on 1.2, 1.1 and 1.0 (32, 33, 32 checks); 2.0 and 2.1 FAIL on the tool row alone (31 and 32 passed); every own check passed
+     - +0.403 (2.1 and 2.0), +0.202 (grade), +0.449 (1.1, 1.0) (sign-off)
+     - 0
+     - +0.090 (2.1 and 2.0), +0.041 (grade), +0.096 (1.1), +0.095 (1.0) (sign-off)
+     - 0 (1.0, the grade and 2.0), 2.1 and 1.1 by incremental routing
+     - 0 router, 0 deck
+     - 1,310,703; 1,273,747; 1,295,064 and 1,295,329
      - 61.9%; 60.1%; 61.1%

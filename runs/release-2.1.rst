@@ -193,6 +193,53 @@ The patched testbench runs the idle test after the first-after-idle test in
 one simulation, which the power runs did not look for. They now take a test
 out of such a run with that run's seed (8ebfd15), and release 2.1's power
 check then passed with the same figures (idle window 3.808 to 35.064 us,
-10.0% and 44.0%). Release 2.1's release sign-off is still to be run, and
-release 1.0's run had not finished at this commit.
+10.0% and 44.0%). The run was stopped before release 1.0's sign-off ended.
 
+Release run of 9674716
+----------------------
+
+The same command on a clean checkout of 9674716 with an empty build folder
+rebuilt the five layouts to GDS with their views, ran the power runs, and
+then ran the configurations two side by side. It ended after 186 minutes.
+Release 2.1 gave::
+
+    PASS  frozen       5 of 5 items passed, 386 s
+    PASS  faults       3 of 3 items passed, 988 s
+    PASS  record       23 of 23 items passed, 0 s
+    FAIL  constrained  18 of 19 items passed, 1970 s
+            fail endpoints/shift: 8 endpoints are unconstrained: scan_out[0], ...
+    SIGNOFF FAIL nozzle_sensor_faults_only (not signed off): 32 passed; failed: constrained; not applicable: levels
+
+The one failing item is the tool row. Every figure equals the recorded
+run's, the bench figures of 94acd54 among them, and every own check passed:
+power (idle 10.0%, product rate 44.0%), four-state simulation of the RTL,
+the synthesized netlist and the layout, scan shift of 11,218 flops in 8
+chains, gating (97.7% after synthesis and on the final netlist), floorplan,
+the spare check with the change's table, base layers (10 equal) and the
+flow's equivalence proof (128 s). Make ended with status 2, from the two
+configurations that fail on their tool rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Release
+     - Sign-off with the release bars
+     - Own checks
+   * - 2.1
+     - SIGNOFF FAIL, 32 passed, constrained failing on the tool row alone
+       (frozen 5 of 5, goals 8 of 8, faults 3 of 3, record 23 of 23)
+     - every one passed
+   * - 2.0
+     - SIGNOFF FAIL, 31 passed, constrained failing on the tool row alone
+       (faults 2 of 2, record 23 of 23)
+     - every one passed, the spare check among them
+   * - 1.2
+     - SIGNOFF PASS, 32 passed (record 23 of 23)
+     - every one passed, the macro clock at both corners among them
+   * - 1.1
+     - SIGNOFF PASS, 33 passed (frozen 4 of 4, record 23 of 23)
+     - every one passed
+   * - 1.0
+     - SIGNOFF PASS, 32 passed (faults 9 of 9, record 23 of 23)
+     - every one passed

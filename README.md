@@ -24,8 +24,8 @@ under [Releases](#releases), and `runs/README.rst` lists every run.
 Release 2.0's recorded run gave SIGNOFF OPEN, not PASS, on a fault of the
 sign-off command (see the open items). Release 2.1's column comes from its
 recorded run, whose bench figures were renewed with the patched testbench,
-and from its own checks. Its coverage and mutant figures come from sign-off's
-bench, coverage and mutant checks on the patched source (see Releases).
+and from its own checks. The release run of commit 9674716 repeated every
+figure of the five columns (record 23 of 23 on each configuration).
 
 | Target | Limit | 1.0 | 1.1 | 1.2, 140 MHz | 2.0, spares | 2.1, filter |
 |---|---|---|---|---|---|---|
@@ -55,16 +55,16 @@ testbench's activity. Density rules are not checked (see the open items).
 ## Releases
 
 **Release 1.0** is the block as `rtl/` holds it, laid out by the flow in
-`flow/`. The release run of commit e55c03c gave SIGNOFF PASS (32
+`flow/`. The release run of commit 9674716 gave SIGNOFF PASS (32
 checks, record 23 of 23 figures equal, faults 9 of 9) with every own check
-passing, as the release run of commit f184156 had. Its views are committed
+passing, as the release runs of commits e55c03c and f184156 had. Its views are committed
 in `views/`, and its runs in `runs/release-1.0.rst`.
 
 **Release 1.1** adds the control register `CONTROL` (bit 0, `BASELINE_HOLD`,
 which stops the baselines from learning) as an ECO on release 1.0's routed
 database: a patch in `eco/baseline_hold/` applied to a copy, 18 cells added,
-none moved. The release runs of commits e55c03c and bce293c gave SIGNOFF
-PASS on `signoff/nozzle_sensor_baseline_hold.toml` (33 checks, frozen 4 of 4,
+none moved. The release runs of commits e55c03c, bce293c and 9674716 gave
+SIGNOFF PASS on `signoff/nozzle_sensor_baseline_hold.toml` (33 checks, frozen 4 of 4,
 record 23 of 23). Its views are in `views/1.1/`, and its runs in
 `runs/release-1.1.rst`. Its ECO keeps five gates of release 1.0 without loads
 and changes the base layers where its cells stand.
@@ -72,7 +72,7 @@ and changes the base layers where its cells stand.
 **Release 1.2** is release 1.1's function at 140 MHz, a fresh layout in
 release 1.0's outline and pins, with the baseline and coefficient memories
 clocked early (`grades/140mhz/`, `flow/settings_140mhz.tcl`). The release runs
-of commits e55c03c and bce293c gave SIGNOFF PASS on
+of commits e55c03c, bce293c and 9674716 gave SIGNOFF PASS on
 `signoff/nozzle_sensor_140mhz.toml` (32 checks, record 23 of 23). Its views are in `views/140mhz/`, its layout in
 [runs/layout-140mhz.png](runs/layout-140mhz.png), and its runs in
 `runs/release-1.2.rst`.
@@ -84,7 +84,8 @@ plan, Release 2.0). Its LEF equals release 1.0's but for the pins' antenna
 figures. The recorded run of a clean checkout of commit cf769fd gave SIGNOFF
 OPEN: 30 checks passed, and the constrained check is open on the tool row
 under [Open items](#open-items). Every own check passed, the spare check
-among them. Its views are in `views/2.0/`, its layout in
+among them. The release runs of commits e55c03c, bce293c and 9674716 failed
+it on that tool row alone (31 checks passed, record 23 of 23). Its views are in `views/2.0/`, its layout in
 [runs/layout-2.0.png](runs/layout-2.0.png), and its runs in
 `runs/release-2.0.rst`.
 
@@ -100,7 +101,11 @@ of commit b538b68 passed frozen, goals, equiv, rtl, timing, DRC, LVS, IR and
 power, left constrained open on the tool row, and failed the bench checks and
 one fault, because that commit's patch still held release 1.1's testbench.
 The patched testbench joined the patch in commit 94acd54, and its bench-only
-recorded run renewed the bench figures. Every own check passed: the spare
+recorded run renewed the bench figures. The release run of a clean checkout
+of commit 9674716 then gave SIGNOFF FAIL on the tool row alone: 32 checks
+passed (frozen 5 of 5, goals 8 of 8, faults 3 of 3, record 23 of 23, bench
+16 of 16), and constrained failed only on the eight scan outputs of that
+row. Every own check passed: the spare
 check with the change's table, base layers, scan shift, four-state
 simulation, gating, power and the flow's equivalence proof. Its views are in
 `views/2.1/`, its layout with the changed nets in
@@ -108,23 +113,13 @@ simulation, gating, power and the flow's equivalence proof. Its views are in
 `runs/release-2.1.rst`.
 
 `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
-bce293c with an empty build folder rebuilt the five releases to GDS with
-their views, and ran the command with the release bars, two configurations
-side by side. Releases 1.2 and 1.1 gave SIGNOFF PASS (32 and 33
-checks, record 23 of 23), as in the release run of e55c03c. Release 1.0's run
-had not finished when this README was written; its inputs are unchanged since
-e55c03c, whose release run gave it SIGNOFF PASS. Release 2.0 gave SIGNOFF FAIL with 31 checks passed
-(record 23 of 23, faults 2 of 2), failing only the constrained check on its
-tool row, as in the release run of e55c03c. Release 2.1 did not reach the
-command: its own power check, which runs first, stopped because its
-testbench runs the idle test together with the first-after-idle test and the
-power runs found no run of their own (`design.json lists no bench run
-+test=idle`). Commit 8ebfd15 lets the power runs take a test out of such a
-run. On that commit release 2.1's power check passed (idle 10.0%, product
-rate 44.0%), and a sign-off run of release 2.1 limited to lock, design,
-bench, coverage, mutants, gatesim and faults, on the working build, had
-passed bench (16 of 16 runs) and coverage and was still running mutants,
-gatesim and faults. Release 2.1's full release run is still to be made.
+9674716 with an empty build folder rebuilt the five releases to GDS with
+their views and ran the command with the release bars, two configurations
+side by side, each followed by its own checks. It took 186 minutes. Releases
+1.0, 1.1 and 1.2 gave SIGNOFF PASS (32, 33 and 32 checks). Releases 2.0 and
+2.1 gave SIGNOFF FAIL with 31 and 32 checks passed, each failing only the
+constrained check on its tool row. Every own check of the five passed. The
+earlier release run of commit bce293c is described in `runs/release-2.1.rst`.
 
 ## Open items
 
