@@ -93,7 +93,8 @@ testbench then joined the patch (94acd54). A bench-only recorded run
 bench figures, two of which moved because the idle run now follows the
 first-after-idle run in one simulation, and the 21 figures were committed
 (bce293c). CI of 94acd54 passed in 1,411 s with release 2.1's bench, ECO
-stage, proof and spare check in it.
+stage, proof and spare check in it, beside other runs. On 75d67cc, with the
+machine otherwise idle, it passed in 831 s.
 
 .. list-table:: Release 2.0 against release 2.1 (sign-off, recorded runs)
    :header-rows: 1
