@@ -291,3 +291,12 @@ has a record beside this table.
      - 0 router, 0 deck
      - 1,310,703; 1,273,747; 1,295,064 and 1,295,329
      - 61.9%; 60.1%; 61.1%
+   * - `release 2.1, recorded sign-off run, clean checkout <release-2.1.rst>`__ (435671c)
+     - 2.0 layout, ECO to GDS, full sign-off with --record: SIGNOFF OPEN, 31 passed, constrained open on the tool row; runs/signoff.csv unchanged; own checks passed
+     - +0.403 (sign-off)
+     - 0
+     - +0.090 (sign-off)
+     - not run (incremental routing)
+     - 0 router, 0 deck
+     - 1,310,703
+     - 61.9%

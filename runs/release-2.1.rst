@@ -244,3 +244,22 @@ configurations that fail on their tool rows.
    * - 1.0
      - SIGNOFF PASS, 32 passed (faults 9 of 9, record 23 of 23)
      - every one passed
+
+Recorded run of 435671c
+-----------------------
+
+``make faults-signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12`` on a clean
+checkout of 435671c with an empty build folder rebuilt release 2.0's layout,
+the change and its views, and ran release 2.1's sign-off with its own checks
+in 66 minutes::
+
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 565 s
+    SIGNOFF OPEN nozzle_sensor_faults_only (not signed off): 31 passed; open: constrained; not applicable: levels, record
+
+The rows that it wrote to ``runs/signoff.csv`` equal the committed ones, so
+the file stayed unchanged, and every own check passed (power, four-state,
+scan shift, gating, floorplan, spares, base layers, equivalence in 114 s).
+This is the first recorded run of release 2.1 with the patched testbench
+from start to end, and it confirms the figures that the recorded run of
+b538b68 and the bench-only run of 94acd54 had given.

@@ -22,10 +22,11 @@ Each column comes from the recorded sign-off run of its release
 the release's own checks on the same build. The commit of each run is given
 under [Releases](#releases), and `runs/README.rst` lists every run.
 Release 2.0's recorded run gave SIGNOFF OPEN, not PASS, on a fault of the
-sign-off command (see the open items). Release 2.1's column comes from its
-recorded run, whose bench figures were renewed with the patched testbench,
-and from its own checks. The release run of commit 9674716 repeated every
-figure of the five columns (record 23 of 23 on each configuration).
+sign-off command (see the open items). Release 2.1's column comes from the
+recorded run of a clean checkout of commit 435671c, which left
+`runs/signoff.csv` unchanged, and from its own checks. The release run of
+commit 9674716 repeated every figure of the five columns (record 23 of 23 on
+each configuration).
 
 | Target | Limit | 1.0 | 1.1 | 1.2, 140 MHz | 2.0, spares | 2.1, filter |
 |---|---|---|---|---|---|---|
@@ -105,7 +106,10 @@ recorded run renewed the bench figures. The release run of a clean checkout
 of commit 9674716 then gave SIGNOFF FAIL on the tool row alone: 32 checks
 passed (frozen 5 of 5, goals 8 of 8, faults 3 of 3, record 23 of 23, bench
 16 of 16), and constrained failed only on the eight scan outputs of that
-row. Every own check passed: the spare
+row. The recorded run of a clean checkout of commit 435671c (`make
+faults-signoff SIGNOFF_FLAGS=--record`) gave SIGNOFF OPEN on the same row
+alone, 31 checks passed, and left `runs/signoff.csv` unchanged. Every own
+check passed: the spare
 check with the change's table, base layers, scan shift, four-state
 simulation, gating, power and the flow's equivalence proof. Its views are in
 `views/2.1/`, its layout with the changed nets in
