@@ -186,6 +186,10 @@ it constant, so no timing view has an arc on it. Its tree was timed with the
 shift clocks and the 10 ns shift budget, with a setup slack of 24.931 ns and a
 hold slack of 0.995 ns at the slow corner.
 
+To keep the templates and baselines, assert both resets before ``scan_en`` and
+``scan_mode`` fall, and release them afterwards. Any other exit from the shift
+mode may change them.
+
 Memories
 --------
 

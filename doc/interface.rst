@@ -17,6 +17,8 @@ is sampled and driven at the rising edge of its own clock. In this page a
 *cycle* is one ``clk_core`` period, and an event *at edge E* means that the
 signal is sampled at rising edge E, or that a register output changes just
 after rising edge E. Both clocks must run while either reset is asserted.
+Either clock may be stopped low while no register access is open, and
+``clk_core`` only while the core holds no set, record or result.
 
 Ports
 -----
@@ -185,16 +187,26 @@ fits.
 
 The sequencer runs a full set's four records in channel order, 256 cycles
 each, back to back. When the sequencer is idle, it issues the read of tap 0 of
-the set's channel 0 record exactly 2 edges after the edge that took beat 255
+the set's channel 0 record 2 edges after the edge that took beat 255
 (``T_START = 2``). When it is busy, the next set starts at the edge after the
-previous set's last tap. Record c of a set then reads tap t at edge
-S + 256c + t, where S is the set's start edge. Two events add one cycle each
-before a record's tap 0: a template write taking the slot (see Template
-writes), and waiting for a result queue entry (see Result port). The bank is
-free again once its last tap has been read.
+previous set's last tap. A set whose beat 255 is taken at the edge that reads
+the previous set's last tap starts ``T_START`` after that edge. Record c of a
+set then reads tap t at edge S + 256c + t, where S is the set's start edge.
+A template write taking the slot delays a record's tap 0 by one cycle (see
+Template writes). A record that waits for a result queue entry (see Result
+port) reads its tap 0 at edge k + 3, where k is the edge at which a result is
+taken or a dropped result enters, or at k + 7 when it is not the first record
+of its set, one cycle later again when a template write takes the slot. The
+bank is free again once its last tap has been read.
 
 With the port saturated the block delivers one record per 256 cycles, and the
 digitizer port is back-pressured for the rest of each 1,024-cycle set.
+
+The block is built with its parameter ``LANES`` at 64, and the figures on this
+page are for 64 lanes unless they say otherwise. With ``LANES`` = 32 a record
+takes two passes of 256 cycles, and record c reads tap t of pass p (0 or 1) at
+edge S + 512c + 256p + t. The edge E that reads a record's tap 255, every
+figure counted from E and the baseline read at tap 128 then refer to pass 1.
 
 Correlation and peak
 ~~~~~~~~~~~~~~~~~~~~
@@ -298,8 +310,7 @@ MAD at or above 2^(k-1) / K of its quantity, or healthy records near the mean
 can read as bubble or clog and stop the updates. A record whose winning score
 is negative reports 0, and it is dry only when ``SCORE_FLOOR`` is above 0. The
 decision table assumes that software loads the templates so that the
-frequency and decay bins rise with frequency and with damping. A field
-written as 0 reads back as 1.
+frequency and decay bins rise with frequency and with damping.
 
 The classifier reads the baseline word of a record while the record runs, at
 its tap 128, and writes it back after its decision. That read always follows
@@ -399,8 +410,12 @@ fall. Raise the next request only after ``reg_ack`` is low. Every access is
 acknowledged, including those to unused addresses.
 
 An access to a control register is acknowledged within 16 ``clk_reg`` cycles.
-A template write waits for a write slot of at most 260 cycles, and a baseline
-access for a free baseline cycle of at most 300 cycles, before that.
+Every other access is acknowledged within 16 ``clk_reg`` cycles too, and
+``reg_ack`` falls within 16 ``clk_reg`` cycles after ``reg_req`` falls, while
+the core is out of reset. A template write waits for a write slot of at most
+260 cycles, and a baseline access for a free baseline cycle of at most 300
+cycles, before that. With ``LANES`` = 32 a template write waits for a slot of
+at most 516 cycles, and the baseline bound is the same.
 
 Register map
 ~~~~~~~~~~~~
@@ -428,7 +443,8 @@ Register map
    * - 0x0003
      - ``DISCARDS``
      - RW
-     - bits 15:0, discarded beats and sets, saturating at 0xFFFF; any write clears it; reset 0
+     - bits 15:0, discarded beats and sets, saturating at 0xFFFF; any write clears it; reset 0.
+       A discard and a ``DISCARDS`` access that the core performs in the same cycle take effect in either order.
    * - 0x0004
      - ``CONTROL``
      - RW
@@ -462,7 +478,10 @@ A template write stores its four taps through the coefficient memories' bit
 mask, in a cycle in which they are not read. Every cycle in which the
 sequencer is idle or stopped is such a slot. While records run, the sequencer
 delays the next record's tap 0 by one cycle and writes then, so every record
-sees one template set. ``reg_ack`` rises only after the write.
+sees one template set. A template write that meets the start of a set from
+idle is written either just before it, which delays that set's tap 0 by one
+cycle, or at the set's first record boundary. ``reg_ack`` rises only after the
+write.
 
 Baseline access
 ~~~~~~~~~~~~~~~
@@ -558,10 +577,14 @@ running.
        and ``DISCARDS`` return to their reset values, so ``BASELINE_HOLD`` and
        ``FAULTS_ONLY`` are 0, baseline updates resume and healthy results
        leave again. ``dig_ready`` and ``res_valid`` are low
-       in reset.
+       in reset, and ``dig_ready`` rises at the edge after the one at which
+       the core leaves reset.
        Memory contents (templates and baselines) are kept. A memory write
        issued before the core entered reset is complete, and none is issued
-       after, because the memories' pins change only at clock edges.
+       after, because the memories' pins change only at clock edges. A
+       record's baseline write-back is complete if the core enters reset at
+       edge E + 15 or later, where E is the edge that reads the record's tap
+       255, and lost if it enters earlier.
    * - ``rst_reg_n``
      - 4 ``clk_reg`` cycles
      - Asserts at once and releases at the second ``clk_reg`` edge at which it
@@ -569,7 +592,9 @@ running.
        request. The core's state is left alone, ``CONTROL`` included. An
        access that the core has
        already taken is completed in the core with its own address and data,
-       and a new request waits until that access has finished.
+       and a new request waits until that access has finished. A request
+       raised while ``rst_reg_n`` is low is taken after the register side
+       leaves reset.
 
 While the core is in reset, the register side keeps a pending request
 raised, ignores the core's done signal and withholds ``reg_ack``. The core
@@ -607,7 +632,8 @@ Latency and throughput figures
 
 The read of tap 255 of record c of a set is at edge S + 256c + 255, with S as
 in Record sets. A testbench finds S of a set that starts from idle as the edge
-that took its beat 255 plus ``T_START``.
+that took its beat 255 plus ``T_START``, unless a template write or a wait
+for a result queue entry delays it.
 
 Product rate
 ------------
