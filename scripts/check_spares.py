@@ -122,11 +122,15 @@ def main():
     parser.add_argument("--settings", required=True, help="layout settings of the release, which plan the pool")
     parser.add_argument("--report", help="file for the pool's figures")
     parser.add_argument("--near", nargs="*", default=[], help="instance patterns whose nearest clusters to report")
-    parser.add_argument("--used", help="connections of a metal-only change that took spares from the pool")
-    parser.add_argument("--start", help="layout before that change, whose nets the connections name as =CELL/PIN")
+    parser.add_argument("--used", action="append", default=[],
+                        help="connections of a metal-only change that took spares from the pool, once for each "
+                             "change in the order they were made")
+    parser.add_argument("--start", action="append", default=[],
+                        help="layout before that change, whose nets the connections name as =CELL/PIN, once for "
+                             "each --used")
     args = parser.parse_args()
-    if args.used and not args.start:
-        parser.error("--used needs --start")
+    if len(args.used) != len(args.start):
+        parser.error("every --used needs its own --start")
 
     settings = read_settings(args.settings)
     mix = {master: int(count) for master, count in zip(settings["spare_mix"][::2], settings["spare_mix"][1::2])}
@@ -227,27 +231,29 @@ def main():
             failures.append(f"net {net} reaches {len(reached)} scan inputs")
         return flops[0] if len(flops) == 1 and len(reached) == 1 else None
 
-    # Read the change's connections, with the nets that it names resolved in the layout before it
+    # Read each change's connections, with the nets that it names resolved in the layout before it
+    # A later change may move a pin that an earlier one joined, so its connection replaces the earlier one.
     used = {}
     taken = []
-    if args.used:
-        print(f"spares: reading {args.start}")
-        start_nets = read_def(args.start, sizes)[1]
+    for table_path, start_path in zip(args.used, args.start):
+        print(f"spares: reading {start_path}")
+        start_nets = read_def(start_path, sizes)[1]
         start_net_of = {pin: net for net, pins in start_nets.items() for pin in pins}
-        with open(args.used) as table:
+        with open(table_path) as table:
             for number, line in enumerate(table, 1):
                 line = line.split("#")[0].split()
                 if not line:
                     continue
                 if len(line) != 3:
-                    sys.exit(f"spares: FAIL cannot read line {number} of {args.used}")
+                    sys.exit(f"spares: FAIL cannot read line {number} of {table_path}")
                 cell, pin, target = line
                 if target.startswith("="):
                     reference = target[1:].rsplit("/", 1)
                     target = start_net_of.get(tuple(reference))
                     if target is None:
-                        sys.exit(f"spares: FAIL {line[2]} is on no net in {args.start}")
+                        sys.exit(f"spares: FAIL {line[2]} is on no net in {start_path}")
                 used[(cell, pin)] = target
+    if used:
         for (cell, pin), target in sorted(used.items()):
             if cell not in components:
                 failures.append(f"change: {cell} is not in the layout")

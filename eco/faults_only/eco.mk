@@ -56,8 +56,8 @@ faults-synth: faults-source
 	@python3 scripts/gating_share.py $(FAULTS_DIR)/synth/nozzle_sensor.v
 
 # Join the spares on release 2.0's routed database and route the touched nets
-FAULTS_LAYOUT_INPUTS := $(RESPIN_FLOW)/final.stamp $(LAYOUT_SCRIPTS) $(RESPIN_SETTINGS) eco/faults_only/eco.tcl \
-    eco/faults_only/connections.txt $(SDC_FILES)
+FAULTS_LAYOUT_INPUTS := $(RESPIN_FLOW)/final.stamp $(LAYOUT_SCRIPTS) $(RESPIN_SETTINGS) flow/spare_change.tcl \
+    eco/faults_only/eco.tcl eco/faults_only/connections.txt $(SDC_FILES)
 
 # make signoff builds release 2.0 first and then passes an empty FAULTS_BASE, because release 2.0's own
 # sign-off runs in that copy at the same time.
