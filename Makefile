@@ -10,17 +10,18 @@ include eco/baseline_hold/eco.mk
 include grades/140mhz/grade.mk
 include respin/respin.mk
 include eco/faults_only/eco.mk
+include eco/access_once/eco.mk
 
 .PHONY: test model-test sim bench-signoff early signoff clean
 
 # Continuous integration: model, bench, flow through routing, early sign-off, the ECO of release 1.1, the
-# layout of the 140 MHz grade, the respin of release 2.0 and the change of release 2.1 on it. The parts run three
-# at a time, so that the benches' builds overlap the layouts.
+# layout of the 140 MHz grade, the respin of release 2.0 and the changes of releases 2.1 and 2.2 on it. The parts
+# run three at a time, so that the benches' builds overlap the layouts.
 .PHONY: test-parts
 test:
 	$(MAKE) -j 3 --output-sync=target test-parts
 
-test-parts: model-test bench-signoff flow-ci check-floorplan early equivalence eco-ci grade-ci respin-ci faults-ci
+test-parts: model-test bench-signoff flow-ci check-floorplan early equivalence eco-ci grade-ci respin-ci faults-ci access-ci
 
 model-test:
 	python3 model/test_model.py
@@ -44,7 +45,7 @@ bench-signoff:
 early: placed-def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early build/flow/placed.def --out build/signoff/early
 
-# Full sign-off of the five configurations from a clean checkout, with the own checks
+# Full sign-off of the six configurations from a clean checkout, with the own checks
 # SIGNOFF_FLAGS=--release applies the release bars, and --record renews runs/signoff.csv.
 # Every layout is built first, and two sign-off runs then go side by side, each with its own cores. Three side by
 # side took more than the machine's 47 GB of memory, and one of them was stopped. A configuration that fails
@@ -56,10 +57,11 @@ signoff: final-def gds views
 	$(MAKE) grade-views
 	$(MAKE) respin-views
 	$(MAKE) faults-views
-	$(MAKE) -k -j $(SIGNOFF_JOBS) --output-sync=line signoff-2.1 signoff-2.0 signoff-1.2 signoff-1.1 signoff-1.0
+	$(MAKE) access-views ACCESS_BASE=
+	$(MAKE) -k -j $(SIGNOFF_JOBS) --output-sync=line signoff-2.2 signoff-2.1 signoff-2.0 signoff-1.2 signoff-1.1 signoff-1.0
 
 # The power runs and the flow check come first, because faults of sign-off judge those checks on their reports.
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.0 signoff-2.1
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.0 signoff-2.1 signoff-2.2
 signoff-1.0:
 	$(MAKE) power-runs flow-ci
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
@@ -76,6 +78,9 @@ signoff-2.0:
 
 signoff-2.1:
 	$(MAKE) faults-signoff FAULTS_BASE=
+
+signoff-2.2:
+	$(MAKE) access-signoff FAULTS_BASE= ACCESS_BASE=
 
 clean:
 	rm -rf build/flow build/signoff build/checks
