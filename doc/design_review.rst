@@ -13,7 +13,9 @@ release 2.0's pool of spare cells, against the requirements as the plan states
 them and the plan's release 2.0 section, added cases S1 to S8. A review of
 release 2.1's metal-only change, against the requirements as the plan states
 them, the healthy-result filter's interface rule, the plan's release 2.1
-section and its connection table, added cases M1 to M4.
+section and its connection table, added cases M1 to M4. A review of release
+2.2's change, against the interface's Resets section, the RTL patch, the
+plan's release 2.2 section and its connection table, added cases A1 and A2.
 Each row gives the failing case, its severity, the fix now in the
 specification or the plan, and the testbench run or flow run that covers it. Testbench runs are named by their plusargs, and
 flow figures come from the runs recorded under ``runs/``.
@@ -439,6 +441,26 @@ flow figures come from the runs recorded under ``runs/``.
      - The plan counts 705 spare gates, flops, clock gates and diodes left on
        their tie nets and names the unloaded tie cell.
      - ``make faults-spares`` (change leaves)
+   * - A1
+     - A master that holds ``reg_req`` after ``reg_ack`` through a pulse of
+       ``rst_reg_n``, alone or with a core reset, has its access performed and
+       acknowledged a second time, because the register side cannot tell a
+       held request from a new one. The new Resets sentence promised no repeat
+       however long ``reg_req`` is held, and the sentence on both resets said
+       that no request is pending afterwards.
+     - medium
+     - The Resets section states that a ``reg_req`` high when the register
+       side leaves its own reset is a new request, whether raised during that
+       reset or held through it, and qualifies the sentence on both resets.
+     - No testbench run holds ``reg_req`` through a register reset; the
+       review's own simulation of the register port and register file
+   * - A2
+     - The change's patch held only the RTL, and no bench run held
+       ``reg_req`` across a core reset, so the rule was not exercised.
+     - low
+     - The patch adds the ``reset_after_ack`` bench run.
+     - ``reset_after_ack`` bench run, and sign-off's fault
+       ``access_repeated_after_core_reset``
 
 The review of release 1.1 also worked these cases and found them as
 specified: a ``CONTROL`` write meeting a record before its baseline read,
@@ -500,3 +522,19 @@ cells (no cell moves, and the unloaded tie cell keeps its place); and the
 read-back select, which is exactly ``decoding`` and ``access_addr ==
 0x0004`` (200,000 random evaluations of the changed read path matched the
 patched RTL).
+
+The review of release 2.2 also worked these cases and found no fault: the
+changed gates against the mended RTL's next-state functions of ``req_level``
+and ``reg_ack`` in all 32 input cases, with ``rdata_enable`` unchanged; a core
+reset before the level rises, after the core took the level and before done,
+with done in the synchronizer, and at the edge at which ``reg_ack`` rises
+(each access performed once, a pending one after the reset); ``reg_req`` held
+for 0 to 40 ``clk_reg`` cycles after ``reg_ack`` through a core reset at every
+phase (the level falls at most 120 ns after the core enters reset, against at
+least 156 ns of reset); ``reg_req`` falling during the core reset and at the
+edge at which the level falls; a new request raised while the core is still
+in reset; ``reg_rdata`` while ``reg_ack`` stays high through the reset; the
+holding registers, which follow the port while the level is low; and the
+synchronizers bypassed in scan mode. The review's simulation found 435
+repeated accesses in 1,320 trials on release 2.1's RTL and none on release
+2.2's.

@@ -160,6 +160,16 @@ asserts at once and is released at the second ``clk_reg`` edge. At power-up,
 start both clocks and hold both resets low for at least 16 ``clk_core`` and 4
 ``clk_reg`` cycles.
 
+Releases 1.0 to 2.1 perform a register access a second time after a core
+reset if its ``reg_ack`` rose before or during that reset and ``reg_req`` is
+still high when the register side sees the reset. The repeat is not visible
+at the port, but it changes state after the acknowledge: a ``BASELINE_LO``
+read latches the word again, so the following ``BASELINE_HI`` read can return
+the upper half of a newer word, and a write is redone after the reset cleared
+it or after the classifier updated the word. With these releases, apply
+``rst_core_n`` only while ``reg_req`` and ``reg_ack`` are low. Release 2.2
+performs such an access once.
+
 Scan test
 ---------
 
@@ -394,6 +404,10 @@ scaling as for release 1.0, in the clean-checkout run that recorded release
      - 8.7%
      - 15%
 
+Release 1.1 keeps release 1.0's register handshake, so an access
+acknowledged before or during a core reset is performed again after it while
+``reg_req`` is held (see Resets).
+
 Release 1.2, 140 MHz grade
 --------------------------
 
@@ -507,6 +521,10 @@ bound.
 Sign-off's own drop analysis of the grade, at the same 716 feed points a
 rail, reads 0.21% of VDD and 0.28% of VSS.
 
+Release 1.2 keeps release 1.0's register handshake, so an access
+acknowledged before or during a core reset is performed again after it while
+``reg_req`` is held (see Resets).
+
 Release 2.0, respin with spare cells
 ------------------------------------
 
@@ -603,6 +621,10 @@ buffers more.
      - 9.8%
      - 15%
 
+Release 2.0 keeps release 1.0's register handshake, so an access
+acknowledged before or during a core reset is performed again after it while
+``reg_req`` is held (see Resets).
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -688,6 +710,36 @@ of standard cells at full load, 44.0% of that at the product rate and 10.0% at
 idle, and a drop of 0.50% on ``VDD`` and 0.18% on ``VSS``. The filter does not
 lower the block's power, since every record is still classified. It lowers
 the result traffic on your side.
+
+Release 2.1 keeps release 1.0's register handshake, so an access
+acknowledged before or during a core reset is performed again after it while
+``reg_req`` is held (see Resets).
+
+Release 2.2, acknowledged accesses and the core reset
+-----------------------------------------------------
+
+Release 2.2 performs a register access once when a core reset meets it after
+its ``reg_ack`` has risen, however long you hold ``reg_req`` (interface
+specification, Resets). It is release 2.1 with new metal and via masks. The
+change reconnects three spare cells of cluster ``ingest`` 0 on release 2.1's
+routed database and adds, removes, moves or resizes no cell:
+
+- Every mask below the first metal is release 2.0's, as for release 2.1
+  (``make access-base-layers``). New masks are needed for ``Metal1`` to
+  ``Metal5`` and ``Via1`` to ``Via4``.
+- The LEF (``views/2.2/nozzle_sensor.lef``) equals release 2.1's. Use the
+  timing views in ``views/2.2/`` with the GDS, netlist, SPEF and SDC that
+  ``make access-views`` writes to ``build/eco/access_once/src/build/views/``.
+- The clock tree and the scan chains, in their order, are release 2.1's. The
+  changed gates alter what two flops capture, so regenerate your test
+  patterns from release 2.2's netlist.
+- A master that drops ``reg_req`` soon after ``reg_ack`` and applies no core
+  reset during an access sees release 2.1's behaviour.
+
+Power and static drop equal release 2.1's (``make access-power``, typical
+corner): 63.552 mW of standard cells at full load, 44.0% of that at the
+product rate and 10.0% at idle, and a drop of 0.50% on ``VDD`` and 0.18% on
+``VSS``.
 
 Known limitations
 -----------------

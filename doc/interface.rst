@@ -603,11 +603,14 @@ acknowledged. An access whose completion reached the register side before the
 core's reset did completes normally, and its ``reg_ack`` rises. A write to a
 control register acknowledged before or during a core reset may therefore
 have been undone by that reset. A write acknowledged after the reset has ended
-is in place.
+is in place. An access acknowledged before or during a core reset is not
+performed again after it, however long you hold ``reg_req`` (from release
+2.2). A ``reg_req`` that is high when the register side leaves its own reset
+is a new request, whether it was raised during that reset or held through it.
 
 When both resets are applied together, each has its own effect: the core is
 emptied, and the register side is idle with no request pending once both have
-ended.
+ended, unless ``reg_req`` is high then.
 
 The core's reset state reaches the register side through a two-flop
 synchronizer. The minimum lengths above let the register side always see a

@@ -1085,6 +1085,89 @@ changed netlist. The ECO stage itself stops on any cell that is added,
 removed, moved or resized, and repairs an antenna only with a diode of the
 pool.
 
+Release 2.2, acknowledged accesses and the core reset
+-----------------------------------------------------
+
+Release 2.2 makes sure that a register access whose ``reg_ack`` has risen is
+not performed again after a core reset (interface specification, Resets), as
+a metal-only change on release 2.1's routed database. The change is a patch
+in ``eco/access_once/`` (RTL and testbench) that make applies over the
+patches of releases 1.1 and 2.1 in ``build/eco/access_once/src``. The
+reference model has no register port, so it is unchanged. Releases 1.0 to
+2.1 keep the earlier handshake, and their RTL, patches and databases are left
+as they are. ``flow/spare_change.tcl`` holds the steps of a metal-only change
+that both changes run, each with its own table of connections and its own
+start database.
+
+The patched RTL
+~~~~~~~~~~~~~~~
+
+In release 2.1 the register port's request level fell only once ``reg_req``
+was low. A master that kept ``reg_req`` high after ``reg_ack`` through a core
+reset therefore left the level up, and the core took it as a new request
+when it left reset. The register port now forms
+
+* ``request_end = req_level & (~request | (reg_ack & core_reset_seen))``, so
+  the level of an acknowledged access falls once the core's reset is seen,
+  and
+* ``ack_fall = reg_ack & ~request & ~req_level & ~done_seen``, so ``reg_ack``
+  stays up until ``reg_req`` is low, as the handshake requires.
+
+A pending access is unchanged. Its ``reg_ack`` is low, so its level stays up
+through the reset and the core performs it once it is out of reset. The core
+enters reset at most two ``clk_core`` edges after ``rst_core_n`` falls, the
+register side sees that within two more ``clk_reg`` edges, and the level
+falls at the third, about 136 ns after ``rst_core_n`` falls at the latest.
+The minimum core reset of 4 ``clk_reg`` cycles (160 ns) ends later, and the
+core's request synchronizer is held in reset until then, so the core never
+sees the old level again.
+
+Spares used
+~~~~~~~~~~~
+
+In release 2.1's netlist the level's next state is
+``request & (req_level | ~reg_ack)`` and the acknowledge's is
+``ack_rise | (reg_ack & ~field_enable)``. The change puts
+``~(reg_ack & core_reset_seen)`` in series with the first and
+``reg_ack & request`` in parallel with the second, with three spares of
+cluster ``ingest`` 0, which stands 84 to 123 um from the register port's
+handshake cells. ``eco/access_once/connections.txt`` holds the 12
+connections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Spare
+     - Function
+   * - ``spare_ingest_0_nand2_1_0``
+     - ``~(reg_ack & core_reset_seen)``
+   * - ``spare_ingest_0_and2_1_0``
+     - the level's next state, to the D input of ``req_level``
+   * - ``spare_ingest_0_a21o_1_0``
+     - the acknowledge's next state, to the D input of ``reg_ack``
+
+Every other spare of the pool stays as release 2.1 left it.
+
+Timing and proof
+~~~~~~~~~~~~~~~~
+
+The new paths run on ``clk_reg``. The flow's timer on the routed change, with
+extracted wires and 5% derates, gave a worst setup slack of +36.193 ns at the
+slow corner and a worst hold slack of +0.360 ns at the fast corner, both at the
+D input of ``reg_ack``. The worst path of the block is the same as in release
+2.1 (+0.336 ns setup at the slow corner).
+
+The change is proved as release 2.1's. The flow's equivalence proof holds the
+changed routed netlist to the patched RTL, and sign-off's equiv and rtl checks
+hold it to the patched synthesis and RTL. Sign-off's ``[frozen]`` table starts
+from release 2.1's routed DEF and keeps ``base_layers``, ``placement``,
+``pins``, ``pin_order`` and ``outline``, with goals of no cell added, removed,
+resized or moved and at most 24 nets rerouted, twice the 12 nets whose pins the
+change moves. ``make access-base-layers`` compares the base layers with
+release 2.0's GDS, and the spare check holds the pool to the connections of
+both changes.
+
 Measured figures
 ----------------
 

@@ -300,3 +300,21 @@ has a record beside this table.
      - 0 router, 0 deck
      - 1,310,703
      - 61.9%
+   * - `release 2.2 ECO <release-2.2.rst>`__ (14034ad)
+     - metal-only ECO on release 2.1 to GDS, equivalence PASS; frozen passed, 16 nets rerouted against at most 24
+     - +0.336
+     - 0
+     - +0.087
+     - not run (incremental routing of 12 nets)
+     - 0 router
+     - 1,310,703
+     - 61.9%
+   * - `release 2.2, recorded sign-off run <release-2.2.rst>`__ (14034ad)
+     - ECO to GDS, full sign-off with --record: SIGNOFF OPEN, 31 passed, constrained open on the tool row; faults 3 of 3, the reverted mend caught by the bench; own checks passed
+     - +0.403 (sign-off)
+     - 0
+     - +0.090 (sign-off)
+     - not run (incremental routing)
+     - 0 router, 0 deck
+     - 1,310,703
+     - 61.9%

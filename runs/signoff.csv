@@ -41,6 +41,27 @@ nozzle_sensor_140mhz,setup_slack_ns,0.202001
 nozzle_sensor_140mhz,synth_cells,57965
 nozzle_sensor_140mhz,timed_endpoints,47650
 nozzle_sensor_140mhz,wire_length_um,3.9097e+06
+nozzle_sensor_access_once,bench_idle_end_ns,450467
+nozzle_sensor_access_once,bench_idle_start_ns,419211
+nozzle_sensor_access_once,bench_latency_cycles,15
+nozzle_sensor_access_once,bench_product_end_ns,2.28693e+06
+nozzle_sensor_access_once,bench_product_start_ns,2.2149e+06
+nozzle_sensor_access_once,bench_record_cycles,256
+nozzle_sensor_access_once,bench_workload_end_ns,2.729e+06
+nozzle_sensor_access_once,bench_workload_start_ns,2.21489e+06
+nozzle_sensor_access_once,cell_area_um2,1.3107e+06
+nozzle_sensor_access_once,core_area_um2,3.56921e+06
+nozzle_sensor_access_once,die_area_um2,3.65029e+06
+nozzle_sensor_access_once,excepted_endpoints,1000
+nozzle_sensor_access_once,exceptions,22
+nozzle_sensor_access_once,hold_slack_ns,0.090196
+nozzle_sensor_access_once,max_delays_ns,47.8125
+nozzle_sensor_access_once,period_ns,7.8125
+nozzle_sensor_access_once,power_mw,129.776
+nozzle_sensor_access_once,setup_slack_ns,0.403007
+nozzle_sensor_access_once,synth_cells,58094
+nozzle_sensor_access_once,timed_endpoints,47650
+nozzle_sensor_access_once,wire_length_um,4.0955e+06
 nozzle_sensor_baseline_hold,bench_idle_end_ns,35064
 nozzle_sensor_baseline_hold,bench_idle_start_ns,3808
 nozzle_sensor_baseline_hold,bench_latency_cycles,15
