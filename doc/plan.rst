@@ -1102,10 +1102,9 @@ start database.
 The patched RTL
 ~~~~~~~~~~~~~~~
 
-In release 2.1 the register port's request level fell only once ``reg_req``
-was low. A master that kept ``reg_req`` high after ``reg_ack`` through a core
-reset therefore left the level up, and the core took it as a new request
-when it left reset. The register port now forms
+Releases 1.0 to 2.1 drop the register port's request level only once
+``reg_req`` is low, so a level held through a core reset reads as a new
+request to the core when it leaves reset. Release 2.2's register port forms
 
 * ``request_end = req_level & (~request | (reg_ack & core_reset_seen))``, so
   the level of an acknowledged access falls once the core's reset is seen,
