@@ -775,5 +775,5 @@ Known limitations
   follow the spare flops in shift, are therefore timed by the layout flow's
   timer but not by sign-off's, and release 2.0 is not signed off until they
   are. Its shift-mode timing model carries the scan outputs' arcs as the
-  layout tool times them. Release 2.1 keeps 37 of those spare flops, so the
-  same holds for it.
+  layout tool times them. Releases 2.1 and 2.2 keep 37 of those spare flops,
+  so the same holds for them.
