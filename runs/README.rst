@@ -318,3 +318,12 @@ has a record beside this table.
      - 0 router, 0 deck
      - 1,310,703
      - 61.9%
+   * - `release 2.2, recorded sign-off run, clean checkout <release-2.2.rst>`__ (14034ad)
+     - 2.0 layout, both ECOs to GDS, full sign-off with --record: SIGNOFF OPEN, 31 passed, constrained open on the tool row; the 21 figures equal the first recorded run's; own checks passed
+     - +0.403 (sign-off)
+     - 0
+     - +0.090 (sign-off)
+     - not run (incremental routing)
+     - 0 router, 0 deck
+     - 1,310,703
+     - 61.9%

@@ -157,3 +157,24 @@ The worst shift hold at the fast corner moved from +0.114 to +0.109 ns, on the
 scan input of ``u_ingest/banks[0].word[30]``, whose net the change did not
 reroute. Its cause was not traced. The shift hold at the typical corner moved
 the same way, at the slow corner the other way.
+
+Recorded run of a clean checkout of 14034ad
+-------------------------------------------
+
+The same command with ``SIGNOFF_CORES=8`` on a clean checkout of 14034ad with
+an empty build folder rebuilt release 2.0's layout, releases 2.1 and 2.2's
+changes and release 2.2's views, and ran release 2.2's sign-off with its own
+checks, beside a CI run. It gave the same verdict::
+
+    PASS  faults       3 of 3 items passed, 1227 s
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN nozzle_sensor_access_once (not signed off): 31 passed; open: constrained; not applicable: levels, record
+
+The 21 figures that it wrote equal those of the first recorded run, line for
+line, so the change and its figures repeat from the committed files.
+Every own check passed again (power, four-state, scan shift, gating,
+floorplan, spares of both changes, base layers, equivalence in 202 s), and
+make ended with status 0 after 154 minutes.
+
+CI dry runs of a clean checkout with an empty home folder passed on 14034ad
+in 1,679 s and on 5b2e95f in 1,866 s, each beside a sign-off run.

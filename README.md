@@ -131,7 +131,9 @@ passes on release 2.2's. The recorded run of commit 14034ad
 gave SIGNOFF OPEN: 31 checks passed (frozen 5 of 5, goals 8 of 8 with 16 nets
 rerouted against at most 24, faults 3 of 3, bench 16 of 16), and the
 constrained check is open on the tool row under [Open items](#open-items).
-Every own check passed, the spare check of both changes among them. Its views are in `views/2.2/`, its
+Every own check passed, the spare check of both changes among them. The
+same run on a clean checkout of 14034ad with an empty build folder gave the
+same verdict and wrote the same 21 figures. Its views are in `views/2.2/`, its
 layout with the changed nets in [runs/layout-2.2.png](runs/layout-2.2.png),
 and its runs in `runs/release-2.2.rst`. Releases 1.0 to 2.1 keep the earlier
 handshake (integration notes, Resets).
